@@ -1,0 +1,211 @@
+.. ===========================================================================
+.. design_review.rst    Faults found in the plan and their fixes
+.. ===========================================================================
+
+====================
+Design Review Record
+====================
+
+1 Scope
+=======
+
+The plan of ``rld_top`` was reviewed twice before design work, each time from
+the requirements and the plan alone. The first review worked concrete cases
+through the block architecture: ordinary operation, limits, errors and mode
+changes, and the budgets. The second review read the revised plan for the
+timing of starts, formats, resets and the ring. Each fault was reported with
+a case that fails, and the Reverse-Link Demodulator Specification and the
+Reverse-Link Demodulator Interface include all the fixes.
+
+A critical fault misses a requirement of the exit criteria. A major fault gives
+a wrong result, a hang or a port violation in a legal case. A minor fault
+removes a margin that a budget relies on. The last column names the testbench
+run, RTL assertion or flow run that must show the fix. These runs are planned,
+and their results are kept with the run records. A section cited alone is one
+of the Reverse-Link Demodulator Specification, and one marked Interface is one
+of the Reverse-Link Demodulator Interface.
+
+2 First Review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The sizing rule allowed 24 contexts. A first synthesis slightly over
+       31,000 cells at 32 contexts would choose 24, and 72 tap-chips a chip
+       miss the 96 needed.
+     - Critical
+     - CONTEXTS is 32, 40 or 48. If 32 already exceeds 31,000 cells it stays
+       32 and the planned size is corrected (section 14).
+     - workload run, ``FIGURE tap_chips_per_chip`` against the goal of 96
+   * - 2
+     - Single-port window copies written at each strobe take a cycle from
+       both lanes twice a chip, which leaves 172 of the 176 tap-chip slots.
+     - Critical
+     - The window copies are dual-port 256x32 macros, read on port A and
+       written on port B (section 11).
+     - scheduler idle-slot assertion (``rld_scheduler``) in all runs, and the
+       workload run
+   * - 3
+     - With four users ready at one strobe, the early and late pairs of chip 99
+       reach S2 after the burst of chip 100 has stepped the code generator.
+       They despread with the wrong chip's code bits, half of which differ, so
+       the tracking sums are noise and fingers slip at random.
+     - Major
+     - The generator keeps the previous chip's code bits for early and late
+       taps (section 4).
+     - workload run, with the model checking each slip, and the tracking run
+   * - 4
+     - All four users' slots end within a few strobes. An ACK queued in
+       arrival order behind three RRI and DRC jobs of about 48 cycles each
+       leaves about 174 cycles after its last sample.
+     - Major
+     - Each user's ACK has its own comparator outside the engine, and its
+       queue goes ahead of all other results (sections 9.3 and
+       9.4).
+     - ack_align run, ``FIGURE ack_latency_cycles`` against 100
+   * - 5
+     - A short ``rst_n`` pulse ends before the ring node sees the core status.
+       If the core ignores a request that is high at release, the node waits
+       forever. With a longer pulse the node reports an error and the core
+       then makes the write anyway.
+     - Major
+     - A request high at release is acknowledged with the error flag and no
+       access, and the node raises no new request until the acknowledge is low
+       (Interface, section 6.5).
+     - core_reset run, ``rst_n`` pulses at several offsets inside ring writes
+       and reads
+   * - 6
+     - The request rises and ``ring_rst_n`` falls 15 ns later. The core has
+       seen the request, then samples address and data that the ring reset has
+       just cleared, and writes 0 to register 0.
+     - Major
+     - The holding registers are not cleared by the ring reset, and an access
+       that the core has seen completes (Interface, section 6.5).
+     - ring_reset run, checking that the addressed register holds its old or
+       new value and no other register changes
+   * - 7
+     - One access holds the crossing for about six ring cycles, while a
+       three-word frame can arrive every three. The second of two
+       consecutive frames to the block has no defined outcome, and the ring
+       cannot be stalled.
+     - Major
+     - A frame that finds the crossing busy is answered busy and has no
+       effect. Read data returns in the next frame to the block (interface,
+       section 6.3).
+     - ring_b2b run
+   * - 8
+     - ``rst_n`` falls 0.3 ns before an edge while ``soft_valid`` and
+       ``soft_ready`` are high. The valid flop clears inside the turbo
+       decoder's setup window, so it may count a word that the block drops.
+     - Major
+     - Each reset is synchronized in assertion as well as release
+       (section 12.2).
+     - core_reset and ring_reset runs, ports checked at clock edges only, and
+       recovery and removal in static timing
+   * - 9
+     - Turned R90, the window macros' upright Metal4 supply bars run east-west,
+       parallel to the horizontal Metal5 straps. No strap crosses them and the
+       supply pins stay open.
+     - Major
+     - The window SRAMs are unrotated, R0 and MX, with their pin edges facing
+       a shared channel (section 15.4).
+     - placed-design floorplan check (macro orientation) and the grid check of
+       the first placed run
+   * - 10
+     - An outline sized from the placed cell area of 0.73 mm2 gives 53% before
+       the clock tree and repair, which add 15 to 20%, so the final layout
+       measures 55.5 to 56%.
+     - Major
+     - The outline is set from the routed cell area of the first full pass,
+       about 4.99 mm2 of core (section 15.1).
+     - routed utilization script on each routed run
+   * - 11
+     - The hold budget used ``A_ADDR``. ``A_DIN`` needs 0.2 ns more at the slow
+       corner (1.05 against 0.85 ns), so an early SRAM clock sized from
+       ``A_ADDR`` leaves the 384 H-ARQ data inputs short.
+     - Minor
+     - The early SRAM clock arrival is derived from ``A_DIN`` hold and checked
+       against ``A_MEN`` and ``A_WEN`` setup (section 11.2).
+     - hold at both corners in the first full pass
+   * - 12
+     - The dual-port macro of fix 2 has no conflict handling. A read of the
+       entry written in the same cycle returns undefined data.
+     - Minor
+     - A tap issues only after its sample's write, and the spread limit keeps
+       all reads two entries clear of the write (section 5.4).
+     - window no-conflict assertion (``rld_window_ram``) in all runs
+
+3 Second Review
+===============
+
+The cases of the second review are listed below. They were found by reading
+the plan, and nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A user's PN codes cannot be started on a known chip. The antenna port
+       has no time mark, and the code state arrives in several ring writes
+       that are asynchronous to the strobes, so a state that takes effect on
+       the last write lands before or after a given strobe by chance. Slot
+       boundaries have the same problem, so results cannot be bit-exact.
+     - Critical
+     - Sample 0 is the first strobe after the core reset, whose release time
+       the host knows. Each user's code state, slot position and finger
+       positions load from shadow registers when a programmed sample is
+       written (section 3.2).
+     - start_phase run
+   * - 2
+     - Soft symbols are packed into SRAM words as they arrive, but the payload
+       format, BPSK or QPSK, is known only from the RRI of the same slot,
+       which is decoded at the slot end.
+     - Major
+     - Symbols are always combined in the QPSK layout, and the format is
+       applied at stream-out (sections 10.2 and 10.4).
+     - workload run with QPSK and BPSK subpackets
+   * - 3
+     - A ring reset in the middle of a frame leaves the remaining words on the
+       ring. A node leaving reset can take them as the start of a new frame
+       and fall out of step with the host.
+     - Major
+     - A frame is three words with valid high, followed by at least one cycle
+       low. Cut frames are discarded, and after a reset a node ignores its
+       input until valid has been low (Interface, sections 6.1 and 6.5).
+     - ring_reset run, with resets in mid-frame, cut frames and a frame right
+       after the reset
+   * - 4
+     - A new subpacket is armed on a region that is still streaming to a slow
+       turbo decoder. Its combine overwrites words that the stream has not yet
+       sent, so the decoder receives a mix of two packets.
+     - Major
+     - Combining has priority. The stream ends early with ``soft_last`` on a
+       word already read, and an EVENT with the aborted flag gives the words
+       sent (section 10.4).
+     - harq_abort run
+   * - 5
+     - Even with a synchronized assertion, the port flops would clear through
+       their reset-to-output arcs, which are not timed against the port
+       budgets, so a port output can change late in the cycle.
+     - Major
+     - The asynchronous clear is delayed by one cycle, and the port handshake
+       flops have no asynchronous clear and are cleared through D in that
+       cycle (section 12.2).
+     - core_reset and ring_reset runs, and a planned check that the port
+       handshake flops have no asynchronous clear in the synthesized netlist

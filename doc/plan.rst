@@ -1,0 +1,913 @@
+.. ===========================================================================
+.. plan.rst    Reverse-link demodulator specification and floorplan
+.. ===========================================================================
+
+======================================
+Reverse-Link Demodulator Specification
+======================================
+
+1 Design
+========
+
+The block ``rld_top`` demodulates the cdma2000 1xEV-DO reverse link of four
+users received on two antennas, and combines their H-ARQ subpackets. For each
+user it removes the long and short PN codes, despreads the pilot, RRI, DRC, ACK
+and data channels over several fingers an antenna, weights the fingers by their
+channel estimates, and decodes RRI, DRC and ACK for the MAC processor. Data
+symbols are combined with earlier subpackets in SRAM and streamed to the turbo
+decoder on request. The picocell modem carries six of these blocks, two a
+sector.
+
+The block is one flat hard macro in IHP SG13G2. Its core clock runs at
+108.1344 MHz, which is 88 cycles a chip, and it holds about 31,000 standard
+cells and eight kit SRAMs. Results are bit-exact against the reference model.
+Ports, registers and the ring protocol are specified in the Reverse-Link
+Demodulator Interface.
+
+The parameter ``CONTEXTS`` sets the number of finger contexts. A context is one
+finger of one antenna of one user, so each user owns ``CPU = CONTEXTS/4``
+contexts, two antennas of ``F = CONTEXTS/8`` fingers each. The context index is
+``c = u*CPU + a*F + f`` for user ``u``, antenna ``a`` and finger ``f``, and the
+local index within the user is ``l = a*F + f``. The planned value is 32, so a
+user has eight contexts. The rule that fixes the final value is given in
+section 14.
+
+1.1 Units
+---------
+
+The block contains the units below, one module a file. The cell figures are
+planning estimates at 32 contexts and are replaced by the first synthesis.
+
+=====================  ===================  ==========================================================  ========
+Unit                   Module               Function                                                    Cells
+=====================  ===================  ==========================================================  ========
+Sample input           ``rld_sample_in``    Registers ``ant_data``, numbers samples, writes both        300
+                                            window SRAMs on port B
+Window memories        ``rld_window_ram``   Two SRAM wrappers, 256 samples of both antennas, one        macro
+                                            copy a lane
+Code generators        ``rld_code_gen``     Short PN I and Q, long code and chip index of each user     1,500
+Scheduler              ``rld_scheduler``    Positions, readiness, issue of taps to the lanes            2,000
+Lanes                  ``rld_lane`` (2)     Window read, despread, pilot sum and estimate update        3,000
+Finger-state file      ``rld_finger_rf``    CONTEXTS x 40 bits, four read and two write ports           7,500
+Weighting              ``rld_weighting``    Conjugate multiply, Walsh signs, per-user sums              4,000
+Time tracking          ``rld_tracking``     Early-minus-late sums and half-chip slips                   1,200
+Decoder                ``rld_decoder``      ACK thresholds, shared RRI and DRC transform engine         6,500
+H-ARQ combiner         ``rld_harq``         Symbol scaling, combine, stream-out, six SRAM wrappers      3,000
+MAC port               ``rld_mac_port``     Result queues with ACK priority, command input              700
+Ring node              ``rld_ring_node``    Register ring protocol in the ring clock domain             600
+Registers              ``rld_regs``         Configuration and status in the core domain                 1,200
+Pass-through           ``rld_passthru``     Two flop stages for the 128-bit transmit bus                300
+Wrappers               ``rld_clock_gate``,  Clock gate, two-flop synchronizer, reset synchronizer
+                       ``rld_sync``,
+                       ``rld_reset_sync``
+=====================  ===================  ==========================================================  ========
+
+2 Number Formats
+================
+
+Datapath values are two's complement. The operators below are used
+throughout this specification and in the reference model.
+
+==================  ==============================================================
+Operator            Definition
+==================  ==============================================================
+``rsh(x, n)``       ``floor((x + 2^(n-1)) / 2^n)`` for ``n > 0``, and ``x`` for
+                    ``n = 0`` (arithmetic shift, rounding half up)
+``sat(x, m)``       ``x`` clamped to ``[-m, m]``
+``W(n, N, j)``      Walsh chip of function ``n`` of length ``N`` at chip ``j``,
+                    +1 when ``popcount(n & (j mod N))`` is even and -1 otherwise
+                    (Hadamard order)
+Code bit            Bit value 0 maps to +1 and bit value 1 to -1
+==================  ==============================================================
+
+Antenna samples are 8-bit I and Q of each antenna. The pilot sum and the
+channel estimate are 10 bits a component and saturate at +/-511. Soft symbols
+are 8 bits and saturate at +/-127, also when subpackets are combined. A
+maximum search over RRI or DRC hypotheses resolves a tie to the lower index.
+The data payload is BPSK or QPSK only.
+
+3 Time Base and User Start
+==========================
+
+A chip is 88 core cycles, and ``ant_strobe`` marks one half-chip sample every
+44 cycles. A slot is 2,048 chips (180,224 cycles, 1.667 ms) and a half slot is
+1,024 chips. The block has no other time mark. Sample ``n`` is the ``n``-th
+accepted strobe after the core domain leaves reset, counted from 0, so the
+host knows the number of each sample from the time at which it released
+``rst_n``. The 32-bit count of samples written so far is readable as
+SAMPLE_COUNT.
+
+Sample ``n`` is written to address ``n mod 256`` of both window SRAMs. A tap
+may read it from the cycle after that write.
+
+3.1 User state
+--------------
+
+Each user has the working state below. It is loaded in one cycle from shadow
+registers, which software writes over the ring while the user runs or waits.
+
+====================  =======  ===================================================
+State                 Bits     Meaning
+====================  =======  ===================================================
+Short PN I            15       Code state of the current chip
+Short PN Q            15       Code state of the current chip
+Long code             42       Code state of the current chip
+Chip index ``j``      11       Position of the current chip in the slot, 0 to 2047
+Interlace ``i``       2        Interlace of the current slot, 0 to 2
+``pos_c``             16       Per context, the sample index (mod 2^16) that holds
+                               the on-time tap of the current chip
+Active                1        The user's chips are issued
+====================  =======  ===================================================
+
+3.2 Start at a programmed sample
+--------------------------------
+
+Software writes the shadow registers PN_STATE, LC_STATE, SLOT_POS (first chip
+index ``j0`` and interlace ``i0``), START_SAMPLE and the context offsets
+``o_c`` (0 to 255), and then sets USER_CTRL.start, which arms the user. When
+sample ``S`` is written with ``S`` equal to START_SAMPLE while the user is
+armed, the working state is loaded in that cycle:
+
+* the three code states from PN_STATE and LC_STATE,
+* ``j = j0`` and ``i = i0``,
+* ``pos_c = (S + o_c) mod 2^16`` for each context of the user,
+* the user's finger-state entries, tracking sums, channel sums and decoder bins
+  are cleared,
+* the user becomes active and is no longer armed.
+
+The first chip of the user has index ``j0``, and its on-time tap of context
+``c`` is sample ``S + o_c``. Because the load is tied to a sample number and
+not to the time of a register write, the result of a start does not depend on
+when the ring writes arrive against the strobes.
+
+USER_CTRL.stop makes the user inactive and disarms it at once. No further group
+of the user is issued. Setting start on an active user keeps it running until
+sample ``S``, where it is reloaded as above.
+
+The long-code masks, SCALE and CONTEXT_ENABLE are live registers. They take
+effect at once and are written only while the user is stopped. The outcome of a
+write to a live register of an active user is given in the Reverse-Link
+Demodulator Interface, section 9.
+
+4 Code Generators
+=================
+
+Each user has one generator, stepped once a user chip. The registers shift
+towards the upper bit and take the feedback bit into bit 0.
+
+===========  ======  =============================================================  ================
+Register     Bits    Feedback bit                                                   Output bit
+===========  ======  =============================================================  ================
+PN I         15      ``s[4]^s[6]^s[7]^s[8]^s[12]^s[14]``                            ``s[0]``
+PN Q         15      ``s[2]^s[3]^s[4]^s[5]^s[9]^s[10]^s[11]^s[14]``                 ``s[0]``
+Long code    42      XOR of ``L[41-e]`` for ``e`` in {0, 1, 2, 3, 5, 6, 7, 10, 16,  ``parity(L & MASK_I)``,
+                     17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35}                    ``parity(L & MASK_Q)``
+===========  ======  =============================================================  ================
+
+The long-code feedback follows the polynomial
+x^42 + x^35 + x^33 + x^31 + x^27 + x^26 + x^25 + x^22 + x^21 + x^19 + x^18 +
+x^17 + x^16 + x^10 + x^7 + x^6 + x^5 + x^3 + x^2 + x + 1.
+
+The code bits of a chip are ``bI = pnI ^ lcI`` and ``bQ = pnQ ^ lcQ``, taken
+from the state as it stands for that chip. The loaded state is the state of
+chip ``j0``. Each step advances all three registers once and sets
+``j = j + 1``. After chip 2047 the index wraps to 0 and ``i = (i + 1) mod 3``.
+
+The generator keeps the code bits of the previous chip beside those of the
+current one. On-time taps use the current chip's bits, and early and late taps
+use the previous chip's bits, because the early and late pairs of chip ``k-1``
+are issued after the on-time taps of chip ``k`` have stepped the generator.
+
+5 Scheduler
+===========
+
+The scheduler issues taps to the two lanes. A tap is one chip of one context
+at one timing offset (on-time, early or late).
+
+5.1 Issue groups
+----------------
+
+The chips of an active user are processed in order. The group of chip ``k``
+contains:
+
+1. the on-time taps of chip ``k`` of all ``CPU`` contexts, two a cycle, local
+   contexts (0, 1), (2, 3) and so on on (lane 0, lane 1),
+2. the early and late pairs of chip ``k-1`` of all ``CPU`` contexts, one context
+   a cycle in local order, early on lane 0 and late on lane 1.
+
+The group of the first chip after a start has no pairs.
+
+Chip ``k`` of a user is ready when all of these hold:
+
+* the user is active,
+* the user's previous group has left the pipeline, which means its last tap has
+  passed S7 and any slip it caused has been applied to the positions,
+* sample ``pos_c(k)`` has been written for all contexts of the user, enabled
+  or not. A tap can issue in the cycle after that write at the earliest.
+
+5.2 Arbitration
+---------------
+
+In each cycle the scheduler chooses as below:
+
+1. on-time bursts first, lowest user index first, and a burst once started runs
+   to its end,
+2. then the early and late pairs of groups whose burst is done, lowest user
+   first.
+
+No result depends on the arbitration, only on the per-user order of section
+5.1. The arbitration affects the ACK latency, whose budget is derived in
+section 9.5. A lane slot is never left idle while a ready tap exists, and no
+context's on-time tap is issued to both lanes in one cycle. The scheduler
+asserts both rules.
+
+5.3 Positions and slips
+-----------------------
+
+The tap of context ``c`` reads the sample below. The window address is the
+sample index mod 256.
+
+=========  ========================
+Tap        Sample index
+=========  ========================
+On-time    ``pos_c(k)``
+Early      ``pos_c(k-1) - 1``
+Late       ``pos_c(k-1) + 1``
+=========  ========================
+
+The position advances by ``pos_c(k+1) = pos_c(k) + 2 + slip``, where the slip
+(-1, 0 or +1) is the one decided by time tracking at the end of the early and
+late pair of chip ``k-1``. A slip decided on the pair of chip ``m`` therefore
+first changes chip ``m+2``. Slips are decided only at chips with
+``j mod N_t = N_t - 1`` (section 8.2), so a position can move at most once in
+16 chips.
+
+5.4 Spread limit
+----------------
+
+The spread of a user is ``max pos_c - min pos_c`` over its contexts, in 16-bit
+differences, at the readiness of a chip. If it exceeds 240 half-chips, all taps
+of that group reads zero samples and STATUS.spread for the user is set. The
+limit follows from the window size:
+
+* The earliest sample that a group of chip ``k`` reads is the early tap of chip
+  ``k-1``. Since a slip is at most +1, ``pos_c(k-1) >= pos_c(k) - 3``, so the
+  earliest read is ``pos_min(k) - 4``.
+* The group is ready once sample ``pos_max(k)`` is written. Its last tap
+  normally reads within ``6 x CPU + 1`` cycles of that write (its own burst and
+  pairs behind the bursts and pairs of three other users), which is 73 cycles
+  at 48 contexts and less than two strobe periods. So only sample
+  ``pos_max(k) + 1`` can be written meanwhile. One more sample is allowed for a
+  group delayed by the tail of its previous group or by further bursts of other
+  users, which gives a latest written sample ``w <= pos_max(k) + 2``.
+* A read must stay two entries clear of the next write ``w + 1``. One entry
+  covers a write that lands between the issue in S0 and the read in S1, and one
+  covers the rule that port A never reads the entry port B writes in the same
+  cycle. So a read of sample ``a`` needs ``a + 256 - (w + 1) >= 2``, or
+  ``a >= w - 253``.
+* With the two bounds, ``pos_min(k) - 4 >= pos_max(k) + 2 - 253``, which holds
+  for a spread of up to 247.
+
+The limit is set at 240, which leaves seven more samples (308 cycles) of
+margin. The multipath spread that it allows, 120 chips, is wider than a
+picocell needs.
+
+5.5 Disabled contexts and tap count
+-----------------------------------
+
+A context whose CONTEXT_ENABLE bit is 0 keeps its position, still counts for
+readiness and spread, and still occupies its issue slots. Its window read is
+not made and its sample is taken as zero. Its finger-state entry and tracking
+sum stay zero, and it adds nothing to any channel sum.
+
+TAP_COUNT adds one for each tap of an enabled context that is issued on a
+lane. An early and late pair therefore counts two.
+
+5.6 Tap-chip slots
+------------------
+
+The two lanes give 176 tap-chip slots a chip, because the window SRAMs are
+written on port B and all cycles are free for reads. The taps used
+are ``3 x CONTEXTS`` a chip, which is 96, 120 or 144. In issue cycles, a user's
+group takes ``CPU/2 + CPU`` cycles, so four users take ``1.5 x CONTEXTS``
+cycles a chip (48, 60 or 72 of 88).
+
+6 Lane Pipeline
+===============
+
+Each lane takes one tap a cycle through the stages below.
+
+=======  ======================================================================
+Stage    Work
+=======  ======================================================================
+S0       The scheduler registers the tap: valid, context, tap type, user, chip
+         index of the tap's chip, zero flag, last flag (last on-time tap of the
+         group), window address and read enable
+S1       Window SRAM read on port A
+S2       Read data from the capture flops at the SRAM pins, antenna select and
+         despread
+S3       Finger-state read port A with forwarding, pilot sum, estimate filter
+S4       Finger-state write (on-time only) and read port B (estimate) with
+         forwarding
+S5, S6   Complex multiply by the conjugate estimate
+S7       Walsh signs and per-user sums, early and late results to tracking
+=======  ======================================================================
+
+6.1 Despread
+------------
+
+The sample is taken from the context's antenna ``a``, so ``I = ant_a_I`` and
+``Q = ant_a_Q``, or zero when the zero flag is set. With ``cI = 1 - 2*bI`` and
+``cQ = 1 - 2*bQ`` the despread values are
+
+``yI = I*cI + Q*cQ`` and ``yQ = Q*cI - I*cQ``,
+
+9-bit values from -256 to 255.
+
+6.2 Pilot sum and estimate
+--------------------------
+
+Only on-time taps update the finger-state entry, with the pilot on Walsh 0.
+For each component ``p = rsh(y, 3)`` (-32 to 32) and ``s' = sat(s + p, 511)``.
+If ``j mod 16 = 15`` the estimate is updated to
+``e' = sat(e + rsh(s' - e, 2), 511)`` and the written sum is 0. Otherwise
+``e' = e`` and the written sum is ``s'``. The tap writes ``{e', sum}``. Early and
+late taps write nothing, and a disabled context writes zero.
+
+6.3 Forwarding rule
+-------------------
+
+A write in S4 of either lane in cycle ``n`` is seen by all reads in S3 or S4
+of either lane in cycle ``n``. A context written by one lane is therefore read,
+updated, by either lane in the next cycle. The estimate that a tap uses for
+weighting is the entry's estimate as it stands when the tap is in S4,
+including a write in S4 in that cycle. An on-time tap so uses its own ``e'``,
+and the pair of chip ``k-1`` uses the estimate after the on-time update of chip
+``k``.
+
+7 Finger-State File
+===================
+
+The file holds one 40-bit entry for each context, in flops. Its layout is
+``{est_Q, est_I, sum_Q, sum_I}``, ten bits each, with ``sum_I`` in bits 9:0.
+
+The file has the ports below, two for each lane.
+
+============  ======  =======  ==========================================
+Port          Stage   Bits     Use
+============  ======  =======  ==========================================
+Read A        S3      40       Pilot sum and estimate for the update
+Read B        S4      20       Estimate for weighting
+Write         S4      40       Updated entry, on-time taps only
+============  ======  =======  ==========================================
+
+Each read port compares its context with both write ports of the same cycle
+and returns the write data on a match. This write-through forwarding is the
+whole bypass. The two lanes cannot write one context in one cycle, since the
+scheduler does not give one context's on-time tap to both lanes, and the file
+asserts this. Entries of a user are cleared at its start.
+
+The organization follows the four-read, two-write register file with
+forwarding of the RV01 RISC-V core (RV01 CPU module, dual-issue version,
+sections "WB Stage" for the register file and "ID Stage" for the operand
+forward logic). Only the same-cycle S4 writes are forwarded here, because
+no later stage writes the file.
+
+Each entry has a separate clock gate, enabled by a write or a clear of that entry.
+The four read multiplexers of 40 and 20 bits fan out beside the lanes and
+multipliers, so the file sits between the lanes and the weighting unit
+(section 15.4).
+
+8 Weighting and Tracking
+========================
+
+8.1 Channel sums
+----------------
+
+The weighted value of a tap is ``z = y * conj(e)``:
+
+``zr = yI*eI + yQ*eQ``, ``zi = yQ*eI - yI*eQ``, ``zr' = rsh(zr, 8)``,
+``zi' = rsh(zi, 8)`` (-1024 to 1024).
+
+The product is formed in S5 and S6, and S7 adds on-time taps into per-user sums
+with the Walsh chip of the tap's chip index ``j``.
+
+============  ====================  =========================  ======
+Sum           Term                  Closed when                Bits
+============  ====================  =========================  ======
+``data_i``    ``W(2,4,j) * zr'``    ``j mod 4 = 3``            18
+``data_q``    ``W(2,4,j) * zi'``    ``j mod 4 = 3``            18
+``rri``       ``W(4,16,j) * zr'``   ``j mod 16 = 15``          20
+``drc``       ``W(8,16,j) * zi'``   ``j mod 16 = 15``          20
+``ack``       ``W(12,16,j) * zr'``  ``j mod 1024 = 1023``      26
+============  ====================  =========================  ======
+
+The widths are large enough that no sum overflows. A sum is cleared when it is closed and at the
+user's start. When the last on-time tap of a user's chip leaves S7, the
+weighting unit sends one chip result with the sums closed on that chip to the
+decoder and the H-ARQ combiner.
+
+8.2 Time tracking
+-----------------
+
+For the pair of chip ``m`` of context ``c`` the tracking unit adds
+``d = zrE' - zrL'``, the difference of the early and late real parts, to the
+20-bit sum ``acc_c``. With ``N_t = 2^TRACK.log2`` (TRACK.log2 from 4 to 11) and
+``T = TRACK.threshold`` (16 bits, unsigned), at ``j(m) mod N_t = N_t - 1``:
+
+* ``acc_c > T`` gives slip -1,
+* ``acc_c < -T`` gives slip +1,
+* otherwise the slip is 0,
+
+and ``acc_c`` is cleared. The slip moves ``pos_c`` as in section 5.3. The sum
+of a disabled context stays 0 and it does not slip.
+
+9 Decoder
+=========
+
+Symbols are scaled per user with SCALE.sym_shift (0 to 15) as
+``sym(x) = sat(rsh(x, sym_shift), 127)``.
+
+9.1 RRI
+-------
+
+The symbol index in the slot is ``s = j / 16`` (0 to 127). Each closed RRI
+sum adds ``sym(rri)`` to bin ``B[s mod 16]``. At the slot end (chip 2047
+closed) the engine forms ``C[v] = sum over i of W(v,16,i) * B[i]`` for ``v``
+from 0 to 15. The value is the ``v`` with the largest ``C[v]``, signed, with
+ties to the lower ``v``, and the metric is ``C[value]`` in 16 bits. The bins are
+cleared after the slot end and at the start.
+
+9.2 DRC
+-------
+
+With ``d = sym(drc)``, ``s = j / 16``, ``q = s mod 8`` and ``p = (s / 8) mod 8``,
+each closed DRC sum adds ``d`` to ``D[p][q]``. At the slot end the engine forms
+
+``E[c][p] = sum over q of W(c,8,q) * D[p][q]`` and
+``F[c][v] = sum over p of W(v,8,p) * E[c][p]``,
+
+and picks the pair ``(c, v)`` with the largest ``|F|``, ties to the lower index
+``8c + v``. The value is ``v + 8`` when ``F`` is negative and ``v`` otherwise,
+the cover is ``c`` and the metric is ``|F|`` in 16 bits. A transmitted DRC
+symbol of value ``d`` and cover ``c`` is ``(-1)^d[3] * W(d[2:0],8,p) *
+W(c,8,q)``.
+
+9.3 ACK
+-------
+
+At ``j = 1023`` and ``j = 2047`` (half slots 0 and 1) the closed 26-bit ACK sum
+is compared with ACK_THRESHOLD, a signed 26-bit register. The ACK bit is 1 when
+the sum is greater than or equal to the threshold. Each user has its own
+comparator outside the shared engine, so RRI and DRC work cannot delay an ACK.
+
+9.4 Engine and result order
+---------------------------
+
+One sequential engine computes RRI and DRC of all users after that user's
+slot end. Jobs run in order of slot end, lower user first on a tie, and each
+job pushes its RRI result and then its DRC result. ACK results enter a separate
+queue and leave ahead of any waiting RRI, DRC or EVENT word. The queues and
+word formats are given in the Reverse-Link Demodulator Interface, section 5.
+
+9.5 ACK latency budget
+----------------------
+
+The ACK latency runs from the cycle in which ``ant_strobe`` carries the last
+on-time sample of a user's half slot (the latest finger's on-time sample of
+chip 1023 or 2047) to the first cycle in which ``mac_res_valid`` shows that ACK
+word, with ``mac_res_ready`` high. It must not exceed 100 cycles, which is the
+share that the forward-link scheduler leaves this block. The worst case is four
+users whose half slots end at one strobe, because the last user's burst waits
+behind the other three.
+
+The budget for that case is given below for each legal value of CONTEXTS.
+
+=====================================================  ====  ====  ====
+Step (cycles)                                          32    40    48
+=====================================================  ====  ====  ====
+Strobe registered                                      1     1     1
+Window write                                           1     1     1
+On-time bursts of four users (``4 x CONTEXTS/8``)      16    20    24
+Lane pipeline S0 to S7                                 8     8     8
+ACK sum and threshold                                  2     2     2
+ACK queue and output register                          2     2     2
+Total                                                  30    34    38
+=====================================================  ====  ====  ====
+
+The budget assumes that each user's previous group has left the pipeline when
+the strobe arrives. Four users take ``1.5 x CONTEXTS`` issue cycles a chip plus
+the 8-cycle drain, which is 56, 68 or 80 cycles and so below the 88 cycles
+between on-time samples of one context. A slip of -1 shortens that interval to
+44 cycles once, but slips take effect only on chips with
+``j mod 16 = 1``, and the backlog is gone within five chips at 48 contexts,
+well before the next ACK chip at ``j mod 16 = 15``. The figure is measured by
+the ack_align run (section 17).
+
+10 H-ARQ Combiner
+=================
+
+10.1 Regions
+------------
+
+Region ``r = 3u + i`` holds user ``u``, interlace ``i``, so there are twelve.
+Region ``r`` lives in SRAM ``u_harq[r/2]`` at words ``512 x (r mod 2)`` onward
+and has 512 words of eight soft symbols. Byte ``b`` of a word is bits
+``8b+7:8b``.
+
+10.2 Symbol layout
+------------------
+
+A data symbol is produced for each closed data sum, at ``j mod 4 = 3``. Its
+index in the slot is ``m = (j / 4) mod 512``, and its components are
+``sI = sat(rsh(data_i, data_shift), 127)`` and ``sQ`` in the same way.
+Symbols are always stored in the QPSK layout, because the payload format is
+known only from the RRI of the same slot. In slot position ``js`` (0 to 3) of a
+subpacket, symbol ``m`` goes to word ``128 x js + m/4``, with ``sI`` in byte
+``2 x (m mod 4)`` and ``sQ`` in byte ``2 x (m mod 4) + 1``. A QPSK subpacket
+slot fills 128 words, and the format is applied at stream-out.
+
+10.3 Combining
+--------------
+
+Each region keeps ``filled`` (0 to 4), the number of slots written since the
+first subpacket of its packet began. An ARM command of region ``r`` with length
+``n`` slots applies to the next ``n`` slots of interlace ``i`` that begin at
+chip 0 after the ARM, at slot positions ``js = 0`` to ``n-1``. With the first
+flag set, ``filled`` is set to 0 when the first of these slots begins.
+
+A word whose ``js`` is at least ``filled`` (as it stood when the slot began) is
+written without reading. Any other word is read, added byte by byte as
+``sat(old + new, 127)`` and written back. After each combined slot
+``filled = max(filled, js + 1)``, and after ``js = n-1`` the region is idle. A
+new ARM replaces one that has not finished and takes effect at the next slot
+boundary of that interlace, with ``js`` restarting at 0. A slot already being
+combined completes under the earlier ARM. Symbols of a slot whose region is
+not armed are discarded.
+
+10.4 Stream-out
+---------------
+
+A STREAM command of region ``r`` sends the first ``128 x filled`` words in QPSK
+format or the first ``64 x filled`` words in BPSK format, with ``filled`` as it
+stands when the stream starts. QPSK words are sent as stored. BPSK output word
+``n`` takes the I bytes of stored words ``w0 = 2n`` and ``w1 = 2n + 1`` as
+``{w1.b6, w1.b4, w1.b2, w1.b0, w0.b6, w0.b4, w0.b2, w0.b0}``, byte 7 first.
+Each word is tagged with user and interlace, the final word carries
+``soft_last``, and an EVENT word is pushed at the end. One stream runs at a time
+and STREAM commands wait in order.
+
+Combining has priority over streaming on an SRAM. When a combine access to a
+region is granted while a stream of that region still has words to read, the
+stream stops reading. The
+words already read are delivered, the last of them carries ``soft_last``, and
+an EVENT with the aborted flag is pushed. The stream shows a word on the port
+only after the next word has been read, or when it is the final word, so an
+abort can always mark a word that has not yet been shown. The exact port
+behaviour is given in the Reverse-Link Demodulator Interface, sections 4 and 9.
+
+11 Memories
+===========
+
+The block holds eight kit SRAMs, each behind a wrapper in which the macro
+instance is ``u_sram``. The BIST pins are tied off, ``A_DLY`` is tied to 1 and
+the bit masks are tied high because whole words are always written.
+
+==============================  ================================  ================  ======================================
+Instance                        Macro                             Size (um)         Contents
+==============================  ================================  ================  ======================================
+``u_window0``, ``u_window1``    RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97   Sample window of both antennas, one
+                                                                                    copy a lane, read on A, written on B
+``u_harq0`` to ``u_harq5``      RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46   Soft symbols, two regions a macro
+==============================  ================================  ================  ======================================
+
+The macros take 1.776 mm2. A window word is ``{ant1_Q, ant1_I, ant0_Q,
+ant0_I}``. The two window ports have no conflict handling, so no read may
+address the entry being written in that cycle. The readiness rule of section
+5.1 and the spread limit of section 5.4 ensure this, and the window wrapper
+asserts it.
+
+11.1 Read budgets
+-----------------
+
+The figures below come from the kit's Liberty views. The 1024x64 access is
+the ``A_DOUT`` table of RM_IHPSG13_1P_1024x64_c2_bm_bist at the slow corner
+(1.08 V, 125 C), and the window access is the ``A_DOUT`` table of
+RM_IHPSG13_2P_256x32_c2_bm_bist at the same corner. The access ranges are
+taken at a clock slew of 8 ps over the loads of the table (0.8 to 64 fF). All
+figures in this section and in section 11.2 are estimates until the first
+routed layout confirms them.
+
+=============================  ==============  ====================================
+Path (slow corner)             Access (ns)     Left for wire and capture setup (ns)
+=============================  ==============  ====================================
+1024x64 read, no early clock   7.27 to 7.41    9.2477 - 0.28 - 1.05 x 7.41 = 1.19
+1024x64 read, 1.0 ns early     7.27 to 7.41    2.19
+256x32 read on port A          5.25 to 5.39    9.2477 - 0.28 - 1.05 x 5.39 = 3.31
+=============================  ==============  ====================================
+
+The factor 1.05 is the late OCV derate and 0.28 ns the setup uncertainty. The
+capture setup of the scan flop sg13g2_sdfrbpq_1 is about 0.32 ns, so a 1024x64
+read leaves under 0.9 ns of wire without the early clock. Each SRAM output is
+therefore captured by flops placed at its pins with no logic in between.
+
+11.2 Input hold and early SRAM clock
+------------------------------------
+
+The largest hold requirement at the SRAM inputs is on ``A_DIN``. On the
+1024x64 it is 1.05 ns at the slow corner and 0.41 ns at the fast corner
+(1.32 V, -55 C), against 0.85 and 0.34 ns on ``A_ADDR`` and 0.38 and 0.18 ns
+on ``A_MEN`` and ``A_WEN``. The window macro's ``B_DIN`` needs 1.03 and 0.40 ns.
+These are the table entries at 8 ps clock and data slew. An SRAM input is
+driven by a flop in the same channel, so its path has almost no wire, and
+without help each of the 384 H-ARQ data inputs and 64 window data inputs would
+need delay cells.
+
+The clock tree therefore gives the eight SRAM clock pins an arrival earlier
+than the register mean. With ``t_cq`` the smallest clock-to-output delay of
+sg13g2_sdfrbpq_1 (0.27 ns slow, 0.12 ns fast), 5% early derate and 0.05 ns hold
+uncertainty, the early arrival ``t_e`` must satisfy
+``t_e >= t_hold + 0.05 - 0.95 x t_cq``:
+
+========  ===============  =============  ===================
+Corner    ``t_hold`` (ns)  ``t_cq`` (ns)  ``t_e`` needed (ns)
+========  ===============  =============  ===================
+Slow      1.05             0.27           0.84
+Fast      0.41             0.12           0.35
+========  ===============  =============  ===================
+
+The planned value is 1.0 ns at the slow corner. It is built from clock buffer
+delay, which is 2.0 to 2.1 times shorter at the fast corner (sg13g2_buf_8 at
+0.1 ns slew), so it becomes 0.48 to 0.50 ns there and keeps at least 0.13 ns of
+margin at both corners.
+Note that the fast SRAM view is at -55 C and the fast cell view at -40 C, the
+closest pair in the kit.
+
+The early clock takes the same time from the paths into the SRAM inputs. The
+setup of ``A_MEN`` and ``A_WEN`` is 0.45 to 0.61 ns at the slow corner (8 ps
+clock slew, data slews up to 0.19 ns), and the launching flop needs up to
+0.46 ns with derate. A path into an SRAM control input so keeps
+``9.2477 - 0.28 - 1.0 - 0.61 - 0.46 = 6.90 ns`` for logic and wire, above the
+6 ns per stage that the RTL is designed to. The window SRAMs take the same
+early arrival. Hold is checked at both corners in the first full pass, and the
+value is set again if the tree cannot give it.
+
+12 Clocks and Resets
+====================
+
+12.1 Clocks
+-----------
+
+The block has two clocks and two modes. The constraints use the names below.
+
+============  ============  ==========  ============  ===========  ==============================
+Clock         Port          Period      Setup unc.    Hold unc.    Relation
+============  ============  ==========  ============  ===========  ==============================
+``core_clk``  ``clk``       9.2477 ns   0.28 ns       0.05 ns      88 cycles a chip
+``ring_clk``  ``ring_clk``  50 ns       1.0 ns        0.05 ns      Asynchronous to ``core_clk``
+============  ============  ==========  ============  ===========  ==============================
+
+The core period is 0.05 ps under 1/108.1344 MHz. In the mode ``func``
+``scan_en`` and ``test_mode`` are 0. In the mode ``shift`` both are 1 and both
+clocks run at 40 ns (25 MHz). Timing is signed off at the slow corner with 5%
+OCV, and hold also at the fast corner.
+
+The only functional crossing is the register access between ``rld_ring_node``
+and ``rld_regs``. It is a four-phase handshake. The request and the acknowledge
+each pass a two-flop synchronizer, and address and write data are held stable
+while the request is high. Read data is held stable while the acknowledge is
+high. The ring node sees the core reset through a two-flop
+synchronizer.
+
+12.2 Reset of each domain
+-------------------------
+
+Each of ``rst_n`` (core) and ``ring_rst_n`` (ring) is active low and is taken
+through a separate ``rld_reset_sync``, which synchronizes both assertion and
+release. Two flops give ``rst_early_n``, and a third gives the internal reset,
+which clears all other flops of the domain asynchronously. The clocks run
+during reset. In ``test_mode`` the pin drives both outputs directly.
+
+The edges are numbered as follows. The same numbering holds for the ring
+domain on ``ring_clk``.
+
+===================================  ===========================================
+Event                                Edge
+===================================  ===========================================
+Pin sampled low by the first flop    ``A``
+Port handshake flops cleared         ``A+2``, through their D input
+All other flops cleared              just after ``A+2``, asynchronously
+Pin sampled high by the first flop   ``E``
+``rst_early_n`` high                 after ``E+1``
+Asynchronous clear released          after ``E+2``
+First edge at which logic acts       ``E+3``
+===================================  ===========================================
+
+The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``,
+``txbus_out_valid`` and, in the ring domain, ``ring_out_valid``) have no
+asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
+they fall on edge ``A+2`` like the rest of the domain, and no port changes
+between clock edges when a reset is asserted.
+
+A core reset alone clears the core domain, which includes the configuration,
+the user state, the positions, the H-ARQ region state, the queues and the
+sample count. The window and H-ARQ SRAM contents are not cleared, but no
+region can be streamed before it is written again, because ``filled`` is 0.
+The ring node keeps running and answers each frame to the block with the
+error status. A ring reset alone clears the ring node except for its address
+and data holding registers, and the core runs on.
+
+12.3 Ports in reset
+-------------------
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+From edge ``A+2`` of the core reset until the logic acts again:
+
+* ``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid`` and ``txbus_out_valid``
+  are low,
+* ``ant_strobe`` is ignored, so the first strobe sampled at edge ``E+3`` or
+  later is sample 0,
+* ``mac_cmd_ready`` is first high after edge ``E+3``, so the first command is
+  taken at edge ``E+4`` at the earliest,
+* data outputs carry no meaning while their valid is low, and the
+  pass-through data flops, which have no reset, keep their values.
+
+A transfer whose handshake completes at edge ``A+1`` or ``A+2`` completes on the
+port, and the reset then discards it with the rest of the state. During a ring
+reset ``ring_out_valid`` is low from edge ``A+2`` of ``ring_clk``, and after the
+reset the node ignores ``ring_in_valid`` until it has seen it low.
+
+13 Scan and Clock Gating
+========================
+
+All flops become scan flops in the layout flow, and the RTL ties
+``scan_out`` low. There are eight chains. Chains 0 to 6 hold ``core_clk``
+flops and chain 7 holds ``ring_clk`` flops, with ``scan_in[k]`` and
+``scan_out[k]`` as the ends of chain ``k``. No chain ends on the first stage of
+a synchronizer. ``scan_en`` is not read by the RTL and only drives the scan
+flops. ``test_mode`` bypasses both reset synchronizers and enables the test
+input of all clock gates, so all flops shift.
+
+The clock gates are ``rld_clock_gate`` wrappers of sg13g2_slgcp_1. They serve
+each finger-state context, the decoder bins of each user, the two pass-through
+stages and the H-ARQ capture flops.
+
+14 Size
+=======
+
+The finger contexts set the area. CONTEXTS is planned at 32. After the first
+synthesis it is set to 32, 40 or 48, whichever gives the cell count nearest
+31,000. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip
+miss the 96 that the throughput needs. If 32 contexts already exceed 31,000
+cells, the value stays 32 and the planned size is corrected. The taps of 48
+contexts, 144 a chip, still fit within the 176 slots.
+
+15 Floorplan
+============
+
+15.1 Outline
+------------
+
+The outline is a 1.6:1 rectangle with its long side north-south, so that the
+128-bit bus crosses the short way. Utilization is counted as standard cells and
+macros over the core and is 53%. The core area follows from the macro area and
+the cell area after the clock tree and repair:
+
+* macros 1.776 mm2,
+* cells about 0.73 mm2 when placed with scan flops, and about 0.87 mm2 after the
+  tree and repair (20% more),
+* core ``(1.776 + 0.87) / 0.53 = 4.99 mm2``.
+
+A die of 1,798 x 2,877 um (ratio 1.600) with a margin of about 20 um on each
+side, rounded to whole sites and rows, gives a core of about 1,758 x 2,837 um. These sizes start the first full pass. The exact
+outline is set from the routed cell area of that pass and frozen with the RTL,
+because an outline sized from the placed cell area would end near 56%.
+
+15.2 H-ARQ strip
+----------------
+
+The six 1024x64 SRAMs form one strip on the east edge, flush with the east and
+north core edges and unrotated. Their signal pins lie on one long edge (350
+pins on Metal2), so they are stacked as three pairs whose pin edges face an
+80 um channel, the upper macro of a pair in R0 and the lower in MX. Pairs are
+20 um apart with their pinless edges facing. The strip measures
+
+``784.48 x (3 x (2 x 336.46 + 80) + 2 x 20) = 784.48 x 2,298.76 um``.
+
+An 80 um channel holds 21 rows. Each channel carries the flops of two SRAMs,
+about 280 (64 capture, 64 write data, 10 address and 3 control a macro). With
+tie cells, clock gates and buffers they take about 22,000 um2, which is about
+35% of the channel's 62,800 um2. The rest is left for the routes of 700 pins. The 20 um gaps are
+blocked for placement and carry straps and routes only. The H-ARQ datapath
+runs along the west side of the strip.
+
+15.3 South band
+---------------
+
+The strip ends ``2,837 - 2,299 = 538 um`` above the south core edge, which
+leaves a macro-free band across the whole width. The 128-bit bus crosses in
+that band, because Metal1 to Metal4 are blocked over the SRAMs and no
+repeater can be placed there. The east pass-through stage sits at the east
+pins and the west stage at the west pins, with repeaters on rows between them.
+The 129 wires need about 55 um of one horizontal layer at a pitch of 0.42 um.
+The soft-symbol output queue sits in the band at the south-east corner, and
+the ring node and registers in its west half.
+
+15.4 Window SRAMs and units
+---------------------------
+
+The two window SRAMs stand one above the other at the west edge, about
+mid-height, unrotated so that their upright Metal4 supply bars cross the Metal5
+straps. The upper one is R0 and the lower one MX, with their pin edges facing a
+60 um channel (15 rows), so the pair is ``2 x 136.97 + 60 = 333.94 um`` high.
+The antenna input register sits at the west end of that channel and the lanes
+at its east end.
+
+Between the window SRAMs and the strip a column of
+``1,758 - 702.83 - 784.48 = 270.69 um`` is free over the full height above the
+band. The finger-state file sits east of the lanes and the weighting unit east
+of the file, both spreading north and south along that column. The decoder and
+the MAC port sit in the north-west. The cells take about 27% of the area left
+by the macros, so the units can be placed by data flow without crowding.
+
+15.5 Pins
+---------
+
+The pin edges follow the data flow.
+
+=======  ==========================================================  ==========================
+Edge     Ports                                                       Position
+=======  ==========================================================  ==========================
+West     ``ant_data``, ``ant_strobe``                                Near the window channel
+West     ``txbus_out_data``, ``txbus_out_valid``                     Within the south band
+East     ``txbus_in_data``, ``txbus_in_valid``, ``soft_*``           Within the south band
+North    ``mac_res_*``, ``mac_cmd_*``                                West of the strip
+South    ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``,               Anywhere
+         ``ring_rst_n``, ``scan_*``, ``test_mode``
+=======  ==========================================================  ==========================
+
+The east pins lie in the band because the strip is flush with the east core
+edge above it, and the 20 um margin outside the core is too narrow for 200
+signals. The north pins lie west of the strip for the same reason.
+
+16 Power
+========
+
+The supply nets are VDD and VSS. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD
+and ``VSS!`` joins VSS. The grid has Metal1 rails, horizontal Metal5 straps
+over the SRAMs crossing their upright Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left free for
+the chip's grid, and no signal or supply of the block runs above TopMetal1.
+
+The static drop limit is 3% of the supply on each of VDD and VSS. It is the
+block's own share, counted from its TopMetal1 pins, because the chip's drop
+above those pins adds to it. It is analysed with the supply fed where the
+chip's horizontal TopMetal2 straps would cross the block's TopMetal1 straps, at
+the pitch that the integration notes state.
+
+17 Verification
+===============
+
+The reference model comes before the RTL. It is bit-exact to this
+specification and timing-free, and gives for a stimulus the ordered
+outputs of the block: ACK words in order, RRI, DRC and EVENT words in order,
+each soft-symbol word with its tags, ring answers and TAP_COUNT. The
+self-checking top-level testbench is written from this specification and the
+Reverse-Link Demodulator Interface by an engineer other than the RTL's author.
+It compares all outputs with the model and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+The testbench runs are listed below.
+
+================  ============================================================
+Run               Purpose
+================  ============================================================
+workload          Four users at 32 contexts, all channels, QPSK and BPSK
+                  subpackets, throughput and activity for power
+ack_align         All users' half slots and slots end at one strobe
+core_reset        ``rst_n`` in mid-traffic, ring accesses during the reset, an
+                  access on each port in the first cycle after it
+ring_reset        ``ring_rst_n`` in mid-traffic and mid-frame, cut frames
+ring_b2b          Back-to-back frames to the block and to other nodes
+backpressure      Long stretches of ``soft_ready`` and ``mac_res_ready`` low,
+                  queue overflow
+harq_abort        A combine into a streaming region, commands on a streaming
+                  region
+start_phase       Starts at programmed sample counts with ring writes at
+                  varied phases against the strobe
+tracking          Fingers placed off the path, slips checked against the model
+passthru          The two-cycle pass-through, also checked in all other runs
+================  ============================================================
+
+The workload run prints ``FIGURE tap_chips_per_chip N`` from TAP_COUNT read
+over the ring after a measured number of chips, and each run that produces
+ACK words prints ``FIGURE ack_latency_cycles N`` with its worst ACK latency. The goals are at
+least 96 for the first at 32 contexts and at most 100 for the worst of the
+second over all runs.
+
+Assertions in the RTL are active in all runs: the window no-conflict
+assertion in ``rld_window_ram``, the one-lane and idle-slot assertions in
+``rld_scheduler`` and the single-writer assertion in ``rld_finger_rf``. The
+flow adds a placed-design floorplan check (utilization, keep-outs, pin sides,
+macro orientation, scan chains and routing layers) and a utilization script on
+each routed run.
