@@ -20,10 +20,12 @@ Reverse-Link Demodulator Interface include all the fixes.
 A critical fault misses a requirement of the exit criteria. A major fault gives
 a wrong result, a hang or a port violation in a legal case. A minor fault
 removes a margin that a budget relies on. The last column names the testbench
-run, RTL assertion or flow run that must show the fix. These runs are planned,
-and their results are kept with the run records. A section cited alone is one
-of the Reverse-Link Demodulator Specification, and one marked Interface is one
-of the Reverse-Link Demodulator Interface.
+run, RTL assertion or flow run that must show the fix. All ten testbench runs
+pass on the RTL with the assertions active, and the figures they gave are
+quoted where a finding depends on one. The flow has reached placement, so the
+checks of routed runs have not run yet. A section cited alone is one of the
+Reverse-Link Demodulator Specification, and one marked Interface is one of the
+Reverse-Link Demodulator Interface.
 
 2 First Review
 ==============
@@ -45,8 +47,9 @@ The findings of the first review are listed below.
        miss the 96 needed.
      - Critical
      - CONTEXTS is 32, 40 or 48. If 32 already exceeds 31,000 cells it stays
-       32 and the planned size is corrected (section 14).
-     - workload run, ``FIGURE tap_chips_per_chip`` against the goal of 96
+       32 and the planned size is corrected (section 14). The first synthesis
+       gave about 52,400 cells, so CONTEXTS stays 32.
+     - workload run, ``FIGURE tap_chips_per_chip`` 96 against the goal of 96
    * - 2
      - Single-port window copies written at each strobe take a cycle from
        both lanes twice a chip, which leaves 172 of the 176 tap-chip slots.
@@ -72,7 +75,7 @@ The findings of the first review are listed below.
      - Each user's ACK has its own comparator outside the engine, and its
        queue goes ahead of all other results (sections 9.3 and
        9.4).
-     - ack_align run, ``FIGURE ack_latency_cycles`` against 100
+     - ack_align run, ``FIGURE ack_latency_cycles`` 34 against 100
    * - 5
      - A short ``rst_n`` pulse ends before the ring node sees the core status.
        If the core ignores a request that is high at release, the node waits
@@ -126,8 +129,10 @@ The findings of the first review are listed below.
        the clock tree and repair, which add 15 to 20%, so the final layout
        measures 55.5 to 56%.
      - Major
-     - The outline is set from the routed cell area of the first full pass,
-       about 4.99 mm2 of core (section 15.1).
+     - The outline is set from the routed cell area of the first full pass
+       (section 15.1). The size correction listed as item 3 of the
+       corrections from implementation changes the figures of this case but
+       not the rule.
      - routed utilization script on each routed run
    * - 11
      - The hold budget used ``A_ADDR``. ``A_DIN`` needs 0.2 ns more at the slow
@@ -169,8 +174,8 @@ the plan, and nothing was run.
      - Critical
      - Sample 0 is the first strobe after the core reset, whose release time
        the host knows. Each user's code state, slot position and finger
-       positions load from shadow registers when a programmed sample is
-       written (section 3.2).
+       positions load from shadow registers at a programmed sample, once the
+       user's groups on earlier samples have drained (section 3.2).
      - start_phase run
    * - 2
      - Soft symbols are packed into SRAM words as they arrive, but the payload
@@ -209,3 +214,62 @@ the plan, and nothing was run.
        cycle (section 12.2).
      - core_reset and ring_reset runs, and a planned check that the port
        handshake flops have no asynchronous clear in the synthesized netlist
+
+4 Corrections from Implementation
+=================================
+
+The corrections below were found while the RTL, the reference model and the
+testbench were written and checked against each other, and not by a review.
+The plan and the interface include them. The new outline of item 3 changes
+the floorplan and has not been reviewed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - I and Q both at -128 with both code bits 1 give a despread value of
+       +256, which the planned 9-bit value cannot hold.
+     - Major
+     - Despread values are 10 bits, from -256 to +256 (section 6.1).
+     - bit-exact comparison with the model in all runs. Whether a run reaches
+       +256 is not checked
+   * - 2
+     - With a tracking period of 2,048 chips, the early-minus-late sum
+       reaches about 4.2 million, beyond the range of the planned 20-bit sum.
+     - Major
+     - The sum is 23 bits (section 8.2).
+     - bit-exact comparison with the model in all runs. Whether a run passes
+       20 bits is not checked
+   * - 3
+     - The first synthesis maps 32 contexts to about 52,400 cells against the
+       31,000 planned, and the first placement run fills the planned
+       4.98 mm2 core to 64.2% against the 53% target.
+     - Major
+     - CONTEXTS stays 32 and the planned size is corrected. The outline is
+       estimated again at 6.43 to 6.57 mm2 of core and is set from the routed
+       cell area of the first full pass (sections 14 and 15.1).
+     - first synthesis and first placement run, and the routed utilization
+       script once a routed run exists
+   * - 4
+     - A start loaded in the cycle of the start sample's write would meet a
+       group of the old run still in the pipeline, which mixes the two runs
+       in one chip.
+     - Major
+     - The load is requested at that write and applied once the user's group
+       in flight has drained. Groups on earlier samples complete first
+       (section 3.2).
+     - start_phase run
+   * - 5
+     - The ACK budget counted four full bursts and an 8-stage pipeline and
+       gave 30 cycles, while the built design needs 34 cycles when four
+       users' half slots end at one strobe.
+     - Minor
+     - The budget is counted again from the built pipeline, 34 cycles at 32
+       contexts and an estimated 38 and 42 at 40 and 48 (section 9.5).
+     - ack_align run, ``FIGURE ack_latency_cycles`` 34 against 100

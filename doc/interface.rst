@@ -105,14 +105,18 @@ The budgets of the specification assume strobes exactly 44 cycles apart.
 ``txbus_out_data`` and ``txbus_out_valid`` equal ``txbus_in_data`` and
 ``txbus_in_valid`` delayed by exactly two core cycles. Both flop stages are
 enabled by their valid, so while ``txbus_out_valid`` is low ``txbus_out_data``
-holds the last word that passed with valid high. The data flops have no reset,
+holds the last word that passed with valid high. The one exception is a core
+reset, after which ``txbus_out_data`` can show the dropped word sampled at edge
+``A+1``. The data flops have no reset,
 and ``txbus_out_data`` is unknown after power-up until the first word has
 passed.
 
-The valid flops are cleared by the core reset on edge ``A+2``, so
-``txbus_out_valid`` is low during the core reset and words in the two stages
-are dropped. ``txbus_in_valid`` sampled from edge ``E+3`` on passes again. A
-ring reset has no effect on the bus.
+The valid flops are cleared by the core reset, so ``txbus_out_valid`` is low
+from edge ``A+2`` and words in the two stages are dropped. The last word
+passed is the one sampled at edge ``A``, shown after edge ``A+1``. Words
+sampled at edges ``A+1`` to ``E+2`` are dropped, and words sampled from edge
+``E+3`` on pass again, the first shown after edge ``E+4``. A ring reset has no
+effect on the bus.
 
 4 Soft-Symbol Port
 ==================
@@ -132,10 +136,15 @@ Signal                Meaning
 ====================  ====================================================
 
 A STREAM command of region ``r = 3u + i`` sends ``128 x filled`` words in QPSK
-or ``64 x filled`` words in BPSK, in word order from 0. ``filled`` is taken when
-the stream starts. The two formats are packed as below, where ``sI(m)`` and
-``sQ(m)`` are the I and Q soft symbols of symbol ``m`` of the word's slot, and
-``w0``, ``w1`` are stored words ``2n`` and ``2n+1``.
+or ``64 x filled`` words in BPSK, in word order from 0. ``filled`` is taken in
+the cycle in which the stream takes its command, which is when the previous
+stream has ended. A slot counts in ``filled`` a few cycles after the result of
+its chip 2047, so a STREAM sent after the RRI word of that slot has been
+received always includes the slot.
+
+The two formats are packed as below, where ``sI(m)`` and ``sQ(m)`` are the I
+and Q soft symbols of symbol ``m`` of the word's slot, and ``w0``, ``w1`` are
+stored words ``2n`` and ``2n+1``.
 
 =======  ==================================  ==========================================
 Byte     QPSK word ``n``                     BPSK word ``n``
@@ -159,15 +168,27 @@ word carries ``soft_last``. ``soft_valid`` may be low between words of one
 stream, for example while a combine holds the SRAM.
 
 When a combine access to the region is granted while the stream still has
-words to read, the stream is cut short. The words already read from the SRAM
-are still sent, the last of them with ``soft_last``, and no word already shown
-with ``soft_valid`` high changes. If no word had been read, no word is sent.
+words to read, the stream is cut short and issues no further read. Reads
+already issued complete, the words they return are still sent, the last of
+them with ``soft_last``, and no word already shown with ``soft_valid`` high
+changes. In BPSK a stored word read without its odd partner gives no output
+word. If no word had been read, no word is sent. A combine access after the
+stream has issued all its reads does not cut it short.
 
-Each stream ends with an EVENT word (section 5.1), pushed in the cycle after
-the word with ``soft_last`` has been transferred, or at once when no word is
-sent. It gives the words sent, including the last, and whether the stream was
-cut short. A stream of a region with ``filled = 0`` is not cut short, and its
-EVENT gives 0 words.
+Each stream ends with an EVENT word (section 5.1). It gives the words sent,
+including the last, and whether the stream was cut short. The EVENT is pushed
+as listed below.
+
+======================================  ===============================================
+Stream                                  EVENT pushed
+======================================  ===============================================
+Words sent                              In the cycle after the transfer of the word with
+                                        ``soft_last``
+``filled = 0``                          In the cycle after the stream takes its command,
+                                        0 words, aborted flag 0
+Cut short before any word was read      Once no read is left in flight, 0 words,
+                                        aborted flag 1
+======================================  ===============================================
 
 5 MAC Port
 ==========
@@ -213,7 +234,8 @@ output register is free, it takes the head of the ACK queue, otherwise of the
 result queue, otherwise of the event queue. A word shown on ``mac_res_data``
 stays there until it is taken, so an ACK that arrives while an RRI word waits
 on the port follows that word. A push into a full queue is dropped and sets the
-queue's sticky overflow flag.
+queue's sticky overflow flag, also when the queue pops a word in the same
+cycle.
 
 5.3 Command words
 -----------------
@@ -233,8 +255,9 @@ Bits       Field
            1 QPSK
 =========  ==================================================================
 
-A command with any other opcode or with interlace 3 is taken but rejected. It
-has no effect and sets STATUS.cmd_rejected.
+A command is executed in the cycle after its transfer. A command with any
+other opcode or with interlace 3 is taken but rejected. It has no effect and
+sets STATUS.cmd_rejected.
 
 An ARM applies to the next slots of its interlace that begin at chip 0 after
 it, as the specification's section 10.3 describes. To be sure of the slot that
@@ -246,7 +269,7 @@ later.
 One stream runs at a time, and up to two STREAM commands wait behind it in
 order. ``mac_cmd_ready`` is low while the command register holds a STREAM that
 finds the wait queue full, and any command behind it waits too. It is also low
-during a core reset.
+during a core reset and is first high after edge ``E+3``.
 
 6 Register Ring
 ===============
@@ -290,8 +313,9 @@ node, and op 3 frames, are passed on unchanged.
 
 A frame cut short, with valid low before its third word, is discarded by all
 nodes and has no effect. Its words have already been passed on, and the host
-discards them when they return. In a run of valid high longer than three words,
-the words after the third are passed on unchanged and otherwise ignored.
+discards them when they return. In a run of valid high longer than three
+words, the first three words are handled as a frame, and the words after the
+third are passed on unchanged and otherwise ignored.
 
 6.2 Enumeration
 ---------------
@@ -299,7 +323,11 @@ the words after the third are passed on unchanged and otherwise ignored.
 After a ring reset the node has no address, and it passes all WRITE and READ
 frames on unchanged. An ENUM frame gives the node the frame's node field as its
 address, and the node passes the frame on with the node field increased by one
-(mod 16). A later ENUM assigns a new address.
+(mod 16). The status field, the register address and words 1 and 2 pass
+unchanged. The address is taken after the third word, so a cut ENUM frame
+assigns no address, although its first word has already left with the
+increased node field. Every later ENUM assigns a new address. Only a ring
+reset clears the address, and a core reset leaves it.
 
 6.3 Answers
 -----------
@@ -315,8 +343,10 @@ Word    Bits
 2       Read data [15:0] of the last completed READ
 ======  =====================================================================
 
-The status gives the fate of this frame, and prev the outcome of the most
-recent access that has completed.
+The status gives the fate of this frame, and prev the outcome of the latest
+accepted access whose acknowledge the node has seen. Both are decided when
+word 0 passes the node. Words 1 and 2 carry the read data in every answer,
+whatever its status.
 
 ==========  ===========  =====================================================
 Field       Value        Meaning
@@ -333,42 +363,69 @@ prev        3            Error, acknowledged by the core without an access
 The read data of a READ therefore returns in the next frame addressed to the
 block after the READ has completed. It is zero after a ring reset and after a
 READ that ended in error. A WRITE does not change it. Status 3 takes precedence
-over status 2.
+over status 2, and status 2 over status 1. A frame answered busy can already
+carry the outcome of the access that is still finishing, once the node has
+seen its acknowledge.
 
 6.4 Access timing
 -----------------
 
-An accepted access crosses into the core domain by a four-phase handshake and
-keeps the node busy from the rise of its request until the node sees the
-acknowledge low again, about six ring cycles. A frame to the block that follows
-an accepted frame directly is therefore answered busy, and the host must wait
-for an answer with status 1 before it counts an access as started. Accesses
-are made in the order in which they were accepted.
+An accepted access crosses into the core domain by a four-phase handshake. It
+keeps the node busy from the ring cycle after the frame's third word until the
+node sees the acknowledge low again, about six ring cycles. A frame to the
+block that follows an accepted frame directly is therefore answered busy, and
+the host must wait for an answer with status 1 before it counts an access as
+started. Accesses are made in the order in which they were accepted.
+
+The core side of the handshake has the timing below, counted in core cycles
+from the cycle in which the request leaves the core's two-flop synchronizer.
+
+=======================================  ==========================================
+Event                                    Core cycles
+=======================================  ==========================================
+WRITE, register written and acknowledge  2, at the same edge
+raised
+READ, acknowledge raised with the read   3
+data
+Acknowledge lowered                      1 after the synchronized request is low
+=======================================  ==========================================
 
 6.5 Ring and core resets
 ------------------------
 
 While the core is in reset, as seen by the ring node through its synchronizer,
-each WRITE and READ to the block is answered with status 3. If a request is
-already high when the core leaves reset, the core acknowledges it with the
-error flag and makes no access, and the next answer shows prev 3. The node
-raises no new request until it has seen the acknowledge low.
+each WRITE and READ to the block is answered with status 3. The core first
+looks at the request at core edge ``E+5``. If the request is high then, it was
+raised before or during the reset, and the core acknowledges it with the error
+flag and makes no access, so the next answer shows prev 3. Requests raised
+later are served normally. The node raises no new request until it has seen
+the acknowledge low.
 
 A ring reset clears the ring node, its address, its prev field and its read
 data, and drops a pending request. An access whose request the core has
 already seen completes, and no other access is made. The address and data
 holding registers keep their values through the ring reset, so the completing
-access uses the address and data that were accepted. After the reset the node
-ignores ``ring_in_valid`` until it has seen it low, so a frame cut by the reset
-is never taken as a new one. The host then enumerates again.
+access uses the address and data that were accepted. The node stays busy while
+an acknowledge from before the ring reset is still high.
+
+During the ring reset ``ring_out_valid`` is low from ring edge ``A+2`` and
+``ring_out_data`` reads 0. Words sampled from ring edge ``E+3`` on are passed on
+again, two ring cycles later. The node takes part in a frame only when its
+first word follows a cycle in which ``ring_in_valid`` was sampled low at edge
+``E+3`` or later, so a frame cut by the reset is never taken as a new one. The
+first frame that can be taken has its first word sampled at edge ``E+4``, and a
+frame whose first word is sampled at edge ``E+3`` is passed on unchanged. The
+host then enumerates again.
 
 7 Registers
 ===========
 
 Registers are 32 bits at word addresses in the core domain. Unmapped addresses
-read 0 and ignore writes, and the access completes without error. Bits not
-listed read 0 and ignore writes. The core reset sets each register to the
-value given.
+read 0 and ignore writes, and the access completes without error. They are
+0x07 to 0x0F, offset 0xF of each user, offsets 0xD and 0xE of each user where
+the user has no such contexts, 0x50 to 0x7F, and ``0x80 + c`` for ``c`` from
+CONTEXTS up to 0x7F. Bits not listed read 0 and ignore writes. The core reset
+sets each register to the value given.
 
 7.1 Block registers
 -------------------
@@ -404,8 +461,8 @@ given. All reset to 0.
 =======  ===============  ======  ===================================================
 Offset   Name             Access  Fields and effect
 =======  ===============  ======  ===================================================
-0x0      USER_CTRL        W       [0] start: arm the user. [1] stop: deactivate and
-                                  disarm at once
+0x0      USER_CTRL        W       [0] start: arm the user, also when it is already
+                                  armed. [1] stop: deactivate and disarm at once
 0x0      USER_CTRL        R       [0] armed, [1] active
 0x1      START_SAMPLE     RW      Sample number at which an armed user loads
 0x2      PN_STATE         RW      [14:0] short PN I state, [30:16] short PN Q state
@@ -426,8 +483,9 @@ Offset   Name             Access  Fields and effect
 
 ``CPU = CONTEXTS/4`` is 8 at 32 contexts, so OFFSET2 and the upper
 CONTEXT_ENABLE bits read 0 there. PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE
-and the offsets are shadow registers, used only when the user loads. The
-registers marked live act at once and are written while the user is stopped.
+and the offsets are shadow registers, read only when a load of the user is
+applied. The registers marked live act at once and are written while the user
+is stopped.
 
 7.3 Starting a user
 -------------------
@@ -435,15 +493,32 @@ registers marked live act at once and are written while the user is stopped.
 A user is started by the sequence below.
 
 1. Write the shadow registers, the masks, SCALE and CONTEXT_ENABLE, with the
-   user stopped.
+   user stopped. The offsets of one user's contexts must lie within 240 of
+   each other, the spread limit of the Reverse-Link Demodulator
+   Specification, section 5.4. A wider spread makes every group of the user
+   read zero samples and sets STATUS.spread for the user.
 2. Read SAMPLE_COUNT and write START_SAMPLE a safe distance ahead of it.
 3. Write USER_CTRL with start set.
 
-The user loads when sample START_SAMPLE is written, provided the arm has taken
-effect in an earlier cycle. If the count has already passed START_SAMPLE, the
-user stays armed until the 32-bit count comes round again, about 29 minutes
-later. A distance of 1,024 samples (about 0.42 ms) leaves ample time for the
-read and the two writes over the ring.
+The load is requested when sample START_SAMPLE is written, provided the arm has
+taken effect in an earlier cycle, and USER_CTRL then reads armed 0. The load is
+applied once the user's group in flight has drained, which for a stopped user
+is the next cycle, and USER_CTRL then reads active 1. If the count has already
+passed START_SAMPLE, the user stays armed until the 32-bit count comes round
+again, about 29 minutes later. A distance of 1,024 samples (about 0.42 ms)
+leaves ample time for the read and the two writes over the ring.
+
+The shadow registers are read when the load is applied, not when the sample is
+written. Software therefore writes them before it arms the user and leaves them
+unchanged until USER_CTRL reads active. A running user can be restarted by the
+same sequence without stopping it. It runs on until sample START_SAMPLE and
+loads once its groups on earlier samples have completed, which no register
+shows, so its shadows are left unchanged for at least 1,000 cycles after that
+sample.
+
+Two starts of one user must be applied at least 1,000 cycles (23 samples)
+apart. Otherwise the RRI and DRC words of the slot that ends before the second
+start are not defined.
 
 8 Ports in Test
 ===============
@@ -473,9 +548,11 @@ cycle                                  one entry in one cycle never occur
 Combine and stream on one SRAM         The combine goes first and the stream waits, with
                                        ``soft_valid`` low if no word is ready. A combine
                                        access to the streaming region itself ends the
-                                       stream early (section 4)
+                                       stream early if the stream still has words to
+                                       read (section 4)
 ARM of a region that is streaming      The stream runs on until the first combine access
-                                       to the region, which ends it early
+                                       to the region. It ends early if it still has words
+                                       to read then, and otherwise completes
 STREAM of a region that is streaming   Waits in order and starts after the current stream,
                                        with ``filled`` as it stands then
 STREAM while two wait                  ``mac_cmd_ready`` stays low until one starts
@@ -490,23 +567,33 @@ Ring reset during an access            Completes if the core saw the request, ot
                                        access. No other register changes
 Frame cut short                        Discarded by all nodes, no effect
 Result queue full                      The new word is dropped and the queue's overflow
-                                       flag is set
+                                       flag is set, also when the queue pops a word in the
+                                       same cycle
 Start and stop in one USER_CTRL        The user stops and is armed again, so it loads
 write                                  anew at sample START_SAMPLE
-Stop during a user's group             No new tap issues. Taps already in the lanes
-                                       finish, and whether the chip in progress still
-                                       produces its results is free
+Start of an armed user                 The user stays armed, and START_SAMPLE as it stands
+                                       at the sample write applies
+Stop during a user's group             No new tap issues, and taps already issued finish.
+                                       A chip whose on-time burst was complete produces
+                                       its chip result, which reaches the ACK comparator
+                                       and the RRI and DRC bins. A chip whose burst was
+                                       cut produces none
 Start or stop during a combined slot   The user's slot in progress is abandoned. Words
                                        already written stay, and ``filled`` and the slot
                                        position of the region do not advance
-Start of an active user                The user runs on until sample START_SAMPLE and then
+Start of an active user                The user runs on until sample START_SAMPLE,
+                                       completes its groups on earlier samples and then
                                        reloads
 Arm in the cycle of the write of       The load waits for the next pass of the count
 sample START_SAMPLE
-Shadow write while armed               A write that lands within a few cycles of the
-                                       write of sample START_SAMPLE may or may not be
-                                       used by the load. Software writes the shadows
-                                       before it arms the user
+Stop in the cycle of the write of      The start is cancelled, and the user is stopped
+sample START_SAMPLE, or before the     and disarmed like any stop
+load is applied
+Shadow write while armed               The shadows are read when the load is applied. A
+                                       write before that is used by the load, and a later
+                                       one is not (section 7.3)
+Two starts of one user within 1,000    The RRI and DRC words of the slot that ends before
+cycles                                 the second start are not defined
 Live register write, active user       Takes effect at once. Chips in the lanes at that
                                        time may use the old or the new value, so their
                                        results are not defined. Nothing else is affected

@@ -19,8 +19,9 @@ decoder on request. The picocell modem carries six of these blocks, two a
 sector.
 
 The block is one flat hard macro in IHP SG13G2. Its core clock runs at
-108.1344 MHz, which is 88 cycles a chip, and it holds about 31,000 standard
-cells and eight kit SRAMs. Results are bit-exact against the reference model.
+108.1344 MHz, which is 88 cycles a chip. It holds eight kit SRAMs and about
+52,400 standard cells by the first synthesis (section 14). Results are
+bit-exact against the reference model.
 Ports, registers and the ring protocol are specified in the Reverse-Link
 Demodulator Interface.
 
@@ -35,32 +36,36 @@ section 14.
 1.1 Units
 ---------
 
-The block contains the units below, one module a file. The cell figures are
-planning estimates at 32 contexts and are replaced by the first synthesis.
+The block contains the units below, one module a file. The cell counts are
+those of the first synthesis at 32 contexts, a generic Yosys mapping to kit
+cells at the slow corner without scan flops or buffering. Each unit was mapped
+on its own, so the unit counts add up to slightly more than the whole-block
+count of section 14.
 
-=====================  ===================  ==========================================================  ========
+=====================  ===================  ==========================================================  ===========
 Unit                   Module               Function                                                    Cells
-=====================  ===================  ==========================================================  ========
-Sample input           ``rld_sample_in``    Registers ``ant_data``, numbers samples, writes both        300
+=====================  ===================  ==========================================================  ===========
+Sample input           ``rld_sample_in``    Registers ``ant_data``, numbers samples, writes both        164
                                             window SRAMs on port B
 Window memories        ``rld_window_ram``   Two SRAM wrappers, 256 samples of both antennas, one        macro
                                             copy a lane
-Code generators        ``rld_code_gen``     Short PN I and Q, long code and chip index of each user     1,500
-Scheduler              ``rld_scheduler``    Positions, readiness, issue of taps to the lanes            2,000
-Lanes                  ``rld_lane`` (2)     Window read, despread, pilot sum and estimate update        3,000
-Finger-state file      ``rld_finger_rf``    CONTEXTS x 40 bits, four read and two write ports           7,500
-Weighting              ``rld_weighting``    Conjugate multiply, Walsh signs, per-user sums              4,000
-Time tracking          ``rld_tracking``     Early-minus-late sums and half-chip slips                   1,200
-Decoder                ``rld_decoder``      ACK thresholds, shared RRI and DRC transform engine         6,500
-H-ARQ combiner         ``rld_harq``         Symbol scaling, combine, stream-out, six SRAM wrappers      3,000
-MAC port               ``rld_mac_port``     Result queues with ACK priority, command input              700
-Ring node              ``rld_ring_node``    Register ring protocol in the ring clock domain             600
-Registers              ``rld_regs``         Configuration and status in the core domain                 1,200
-Pass-through           ``rld_passthru``     Two flop stages for the 128-bit transmit bus                300
+Code generators        ``rld_code_gen``     Short PN I and Q, long code and chip index of each user     2,255
+Scheduler              ``rld_scheduler``    Positions, readiness, issue of taps to the lanes            7,660
+Lanes                  ``rld_lane`` (2)     Window read, despread, pilot sum and estimate update        880 each
+Finger-state file      ``rld_finger_rf``    CONTEXTS x 40 bits, four read and two write ports           7,592
+Weighting              ``rld_weighting``    Conjugate multiply, Walsh signs, per-user sums              8,475
+Time tracking          ``rld_tracking``     Early-minus-late sums and half-chip slips                   3,267
+Decoder                ``rld_decoder``      ACK thresholds, shared RRI and DRC transform engine         7,515
+H-ARQ combiner         ``rld_harq``         Symbol scaling, combine, stream-out                         5,292
+H-ARQ memories         ``rld_harq_ram``     Six SRAM wrappers with capture flops                        68 each
+MAC port               ``rld_mac_port``     Result queues with ACK priority, command input              2,433
+Ring node              ``rld_ring_node``    Register ring protocol in the ring clock domain             409
+Registers              ``rld_regs``         Configuration and status in the core domain                 4,986
+Pass-through           ``rld_passthru``     Two flop stages for the 128-bit transmit bus                259
 Wrappers               ``rld_clock_gate``,  Clock gate, two-flop synchronizer, reset synchronizer
                        ``rld_sync``,
                        ``rld_reset_sync``
-=====================  ===================  ==========================================================  ========
+=====================  ===================  ==========================================================  ===========
 
 2 Number Formats
 ================
@@ -80,11 +85,13 @@ Operator            Definition
 Code bit            Bit value 0 maps to +1 and bit value 1 to -1
 ==================  ==============================================================
 
-Antenna samples are 8-bit I and Q of each antenna. The pilot sum and the
-channel estimate are 10 bits a component and saturate at +/-511. Soft symbols
-are 8 bits and saturate at +/-127, also when subpackets are combined. A
-maximum search over RRI or DRC hypotheses resolves a tie to the lower index.
-The data payload is BPSK or QPSK only.
+Antenna samples are 8-bit I and Q of each antenna, and despread values are
+10 bits (section 6.1). The pilot sum is 10 bits a component and saturates at
++/-511. The channel estimate is also 10 bits, and its filter keeps it within
++/-511 without a clamp (section 6.2). Soft symbols are 8 bits and saturate at
++/-127, also when subpackets are combined. A maximum search over RRI or DRC
+hypotheses resolves a tie to the lower index. The data payload is BPSK or
+QPSK only.
 
 3 Time Base and User Start
 ==========================
@@ -103,8 +110,8 @@ may read it from the cycle after that write.
 3.1 User state
 --------------
 
-Each user has the working state below. It is loaded in one cycle from shadow
-registers, which software writes over the ring while the user runs or waits.
+Each user has the working state below. It is loaded from shadow registers
+when a start of the user is applied (section 3.2).
 
 ====================  =======  ===================================================
 State                 Bits     Meaning
@@ -126,23 +133,41 @@ Software writes the shadow registers PN_STATE, LC_STATE, SLOT_POS (first chip
 index ``j0`` and interlace ``i0``), START_SAMPLE and the context offsets
 ``o_c`` (0 to 255), and then sets USER_CTRL.start, which arms the user. When
 sample ``S`` is written with ``S`` equal to START_SAMPLE while the user is
-armed, the working state is loaded in that cycle:
+armed, the load is requested and the user is no longer armed.
 
-* the three code states from PN_STATE and LC_STATE,
+The scheduler applies the load once the user's group in flight has drained.
+Until then only groups whose samples all precede ``S`` can become ready, so
+groups on earlier samples complete first and no group mixes the old and the
+new run. A stopped user whose last taps have drained loads in the cycle
+after the request. When the load is applied:
+
+* the three code states are taken from PN_STATE and LC_STATE,
 * ``j = j0`` and ``i = i0``,
 * ``pos_c = (S + o_c) mod 2^16`` for each context of the user,
-* the user's finger-state entries, tracking sums, channel sums and decoder bins
-  are cleared,
-* the user becomes active and is no longer armed.
+* the user's finger-state entries, tracking sums and channel sums are cleared,
+* the user becomes active.
+
+The decoder bins and the H-ARQ slot state of the user are cleared by the same
+start, delayed along with the chip results, so a chip result that reached the
+result bus before the start still counts for the old run. The user's H-ARQ
+slot in progress is abandoned (section 10.3).
 
 The first chip of the user has index ``j0``, and its on-time tap of context
 ``c`` is sample ``S + o_c``. Because the load is tied to a sample number and
 not to the time of a register write, the result of a start does not depend on
-when the ring writes arrive against the strobes.
+when the ring writes arrive against the strobes. The shadow registers are read
+when the load is applied and not when sample ``S`` is written, so software
+writes them before it arms the user and leaves them unchanged until the load.
+Two starts of one user must be applied at least 1,000 cycles apart, because
+the decoder holds at most one symbol of a user while earlier slot-end jobs of
+that user are pending.
 
-USER_CTRL.stop makes the user inactive and disarms it at once. No further group
-of the user is issued. Setting start on an active user keeps it running until
-sample ``S``, where it is reloaded as above.
+USER_CTRL.stop makes the user inactive and disarms it at once, and it also
+cancels a requested load that has not yet been applied. No further tap of the
+user is issued, and taps already issued run through the pipeline. A chip whose
+on-time burst was cut by the stop produces no chip result, while a chip whose
+burst was complete still produces its result. Setting start on an active user
+keeps it running until sample ``S``, after which it is reloaded as above.
 
 The long-code masks, SCALE and CONTEXT_ENABLE are live registers. They take
 effect at once and are written only while the user is stopped. The outcome of a
@@ -203,7 +228,14 @@ Chip ``k`` of a user is ready when all of these hold:
 * the user's previous group has left the pipeline, which means its last tap has
   passed S7 and any slip it caused has been applied to the positions,
 * sample ``pos_c(k)`` has been written for all contexts of the user, enabled
-  or not. A tap can issue in the cycle after that write at the earliest.
+  or not. A tap can issue in the cycle after that write at the earliest,
+* while a start of the user is requested but not applied, every
+  ``pos_c(k)`` precedes the start sample (section 3.2).
+
+A ready group is issued after two cycles in which the scheduler checks
+readiness and steps the code generator. The group's positions are formed
+beforehand by a pass over the user's contexts, one a cycle, which also gives
+the latest position and the spread.
 
 5.2 Arbitration
 ---------------
@@ -247,19 +279,20 @@ first changes chip ``m+2``. Slips are decided only at chips with
 
 The spread of a user is ``max pos_c - min pos_c`` over its contexts, in 16-bit
 differences, at the readiness of a chip. If it exceeds 240 half-chips, all taps
-of that group reads zero samples and STATUS.spread for the user is set. The
+of that group read zero samples and STATUS.spread for the user is set. The
 limit follows from the window size:
 
 * The earliest sample that a group of chip ``k`` reads is the early tap of chip
   ``k-1``. Since a slip is at most +1, ``pos_c(k-1) >= pos_c(k) - 3``, so the
   earliest read is ``pos_min(k) - 4``.
 * The group is ready once sample ``pos_max(k)`` is written. Its last tap
-  normally reads within ``6 x CPU + 1`` cycles of that write (its own burst and
-  pairs behind the bursts and pairs of three other users), which is 73 cycles
-  at 48 contexts and less than two strobe periods. So only sample
-  ``pos_max(k) + 1`` can be written meanwhile. One more sample is allowed for a
-  group delayed by the tail of its previous group or by further bursts of other
-  users, which gives a latest written sample ``w <= pos_max(k) + 2``.
+  normally reads within ``6 x CPU + 4`` cycles of that write (readiness, code
+  step and tap register, then its own burst and pairs behind the bursts and
+  pairs of three other users), which is 76 cycles at 48 contexts and less
+  than two strobe periods. So only sample ``pos_max(k) + 1`` can be written
+  meanwhile. One more sample is allowed for a group delayed by the tail of its
+  previous group or by further bursts of other users, which gives a latest
+  written sample ``w <= pos_max(k) + 2``.
 * A read must stay two entries clear of the next write ``w + 1``. One entry
   covers a write that lands between the issue in S0 and the read in S1, and one
   covers the rule that port A never reads the entry port B writes in the same
@@ -268,9 +301,10 @@ limit follows from the window size:
 * With the two bounds, ``pos_min(k) - 4 >= pos_max(k) + 2 - 253``, which holds
   for a spread of up to 247.
 
-The limit is set at 240, which leaves seven more samples (308 cycles) of
-margin. The multipath spread that it allows, 120 chips, is wider than a
-picocell needs.
+The limit is set at 240, which leaves seven samples (308 cycles) of margin
+below the 247 that the window allows. The scheduler compares the spread with
+240 once for each group, after the position pass. The multipath spread that it
+allows, 120 chips, is wider than a picocell needs.
 
 5.5 Disabled contexts and tap count
 -----------------------------------
@@ -295,7 +329,8 @@ cycles a chip (48, 60 or 72 of 88).
 6 Lane Pipeline
 ===============
 
-Each lane takes one tap a cycle through the stages below.
+Each lane takes one tap a cycle through stages S0 to S4, and the weighting
+unit takes both lanes' taps through stages S5 to S10, as listed below.
 
 =======  ======================================================================
 Stage    Work
@@ -306,11 +341,15 @@ S0       The scheduler registers the tap: valid, context, tap type, user, chip
 S1       Window SRAM read on port A
 S2       Read data from the capture flops at the SRAM pins, antenna select and
          despread
-S3       Finger-state read port A with forwarding, pilot sum, estimate filter
-S4       Finger-state write (on-time only) and read port B (estimate) with
-         forwarding
-S5, S6   Complex multiply by the conjugate estimate
-S7       Walsh signs and per-user sums, early and late results to tracking
+S3       Finger-state read port A with forwarding, pilot sum
+S4       Estimate filter, finger-state write (on-time only) and read port B
+         (estimate) with forwarding
+S5, S6   Complex multiply by the conjugate estimate, rounded in S6
+S7       Sum of the two lanes' on-time products, early-minus-late difference
+         to time tracking
+S8       Sum over the on-time taps of the chip
+S9       Walsh signs of the chip, read of the user's channel sums
+S10      Add to the user's channel sums, chip result registered
 =======  ======================================================================
 
 6.1 Despread
@@ -322,7 +361,8 @@ The sample is taken from the context's antenna ``a``, so ``I = ant_a_I`` and
 
 ``yI = I*cI + Q*cQ`` and ``yQ = Q*cI - I*cQ``,
 
-9-bit values from -256 to 255.
+10-bit values from -256 to +256. The value +256 occurs when I and Q are both
+-128 and both code bits are 1.
 
 6.2 Pilot sum and estimate
 --------------------------
@@ -330,9 +370,13 @@ The sample is taken from the context's antenna ``a``, so ``I = ant_a_I`` and
 Only on-time taps update the finger-state entry, with the pilot on Walsh 0.
 For each component ``p = rsh(y, 3)`` (-32 to 32) and ``s' = sat(s + p, 511)``.
 If ``j mod 16 = 15`` the estimate is updated to
-``e' = sat(e + rsh(s' - e, 2), 511)`` and the written sum is 0. Otherwise
-``e' = e`` and the written sum is ``s'``. The tap writes ``{e', sum}``. Early and
-late taps write nothing, and a disabled context writes zero.
+``e' = e + rsh(s' - e, 2)`` and the written sum is 0. Otherwise ``e' = e`` and
+the written sum is ``s'``. The tap writes ``{e', sum}``. Early and late taps
+write nothing, and a disabled context writes zero.
+
+The filter needs no clamp. Its result always lies between the old estimate
+``e`` and the new sum ``s'``, both within +/-511, so ``e'`` is within +/-511 as
+well. An assertion in ``rld_lane`` checks this on every update.
 
 6.3 Forwarding rule
 -------------------
@@ -353,19 +397,20 @@ The file holds one 40-bit entry for each context, in flops. Its layout is
 
 The file has the ports below, two for each lane.
 
-============  ======  =======  ==========================================
+============  ======  =======  ===================================================
 Port          Stage   Bits     Use
-============  ======  =======  ==========================================
-Read A        S3      40       Pilot sum and estimate for the update
-Read B        S4      20       Estimate for weighting
+============  ======  =======  ===================================================
+Read A        S3      40       Whole entry, pilot sum and estimate for the update
+Read B        S4      20       Estimate half (bits 39:20) for weighting
 Write         S4      40       Updated entry, on-time taps only
-============  ======  =======  ==========================================
+============  ======  =======  ===================================================
 
 Each read port compares its context with both write ports of the same cycle
 and returns the write data on a match. This write-through forwarding is the
 whole bypass. The two lanes cannot write one context in one cycle, since the
 scheduler does not give one context's on-time tap to both lanes, and the file
-asserts this. Entries of a user are cleared at its start.
+asserts this. Entries of a user are cleared when a start of the user is
+applied.
 
 The organization follows the four-read, two-write register file with
 forwarding of the RV01 RISC-V core (RV01 CPU module, dual-issue version,
@@ -373,8 +418,8 @@ sections "WB Stage" for the register file and "ID Stage" for the operand
 forward logic). Only the same-cycle S4 writes are forwarded here, because
 no later stage writes the file.
 
-Each entry has a separate clock gate, enabled by a write or a clear of that entry.
-The four read multiplexers of 40 and 20 bits fan out beside the lanes and
+Each entry has a separate clock gate, enabled by a write or a clear of that
+entry. The four read multiplexers of 40 and 20 bits fan out beside the lanes and
 multipliers, so the file sits between the lanes and the weighting unit
 (section 15.4).
 
@@ -387,10 +432,13 @@ multipliers, so the file sits between the lanes and the weighting unit
 The weighted value of a tap is ``z = y * conj(e)``:
 
 ``zr = yI*eI + yQ*eQ``, ``zi = yQ*eI - yI*eQ``, ``zr' = rsh(zr, 8)``,
-``zi' = rsh(zi, 8)`` (-1024 to 1024).
+``zi' = rsh(zi, 8)``, each from -1022 to 1022 because ``|yI|``, ``|yQ|`` are
+at most 256 and ``|eI|``, ``|eQ|`` at most 511.
 
-The product is formed in S5 and S6, and S7 adds on-time taps into per-user sums
-with the Walsh chip of the tap's chip index ``j``.
+The product is formed in S5 and S6. The on-time products of a chip are summed
+over its taps in S7 and S8, and since all taps of a chip share its Walsh chips,
+the signs of the chip index ``j`` are applied once to that sum in S9 and added
+to the user's sums in S10.
 
 ============  ====================  =========================  ======
 Sum           Term                  Closed when                Bits
@@ -402,17 +450,21 @@ Sum           Term                  Closed when                Bits
 ``ack``       ``W(12,16,j) * zr'``  ``j mod 1024 = 1023``      26
 ============  ====================  =========================  ======
 
-The widths are large enough that no sum overflows. A sum is cleared when it is closed and at the
-user's start. When the last on-time tap of a user's chip leaves S7, the
-weighting unit sends one chip result with the sums closed on that chip to the
-decoder and the H-ARQ combiner.
+The widths are large enough that no sum overflows. A sum is cleared when it is
+closed and when a start of the user is applied. For each chip of a user whose
+on-time burst was complete, the weighting unit sends one chip result with the
+sums closed on that chip to the decoder and the H-ARQ combiner. The result is
+on the result bus in the cycle after the chip's last on-time tap leaves S10,
+which is 11 cycles after that tap was in S0.
 
 8.2 Time tracking
 -----------------
 
 For the pair of chip ``m`` of context ``c`` the tracking unit adds
 ``d = zrE' - zrL'``, the difference of the early and late real parts, to the
-20-bit sum ``acc_c``. With ``N_t = 2^TRACK.log2`` (TRACK.log2 from 4 to 11) and
+23-bit sum ``acc_c``. The width covers the longest period, since 2,048 chips
+of at most 2,044 each give about 4.2 million, and the sum never saturates.
+With ``N_t = 2^TRACK.log2`` (TRACK.log2 from 4 to 11) and
 ``T = TRACK.threshold`` (16 bits, unsigned), at ``j(m) mod N_t = N_t - 1``:
 
 * ``acc_c > T`` gives slip -1,
@@ -436,7 +488,7 @@ sum adds ``sym(rri)`` to bin ``B[s mod 16]``. At the slot end (chip 2047
 closed) the engine forms ``C[v] = sum over i of W(v,16,i) * B[i]`` for ``v``
 from 0 to 15. The value is the ``v`` with the largest ``C[v]``, signed, with
 ties to the lower ``v``, and the metric is ``C[value]`` in 16 bits. The bins are
-cleared after the slot end and at the start.
+cleared after the slot end and when a start of the user is applied.
 
 9.2 DRC
 -------
@@ -460,13 +512,16 @@ At ``j = 1023`` and ``j = 2047`` (half slots 0 and 1) the closed 26-bit ACK sum
 is compared with ACK_THRESHOLD, a signed 26-bit register. The ACK bit is 1 when
 the sum is greater than or equal to the threshold. Each user has its own
 comparator outside the shared engine, so RRI and DRC work cannot delay an ACK.
+The sum is registered from the chip result, and the comparison and the push
+of the ACK word follow in the next cycle.
 
 9.4 Engine and result order
 ---------------------------
 
 One sequential engine computes RRI and DRC of all users after that user's
-slot end. Jobs run in order of slot end, lower user first on a tie, and each
-job pushes its RRI result and then its DRC result. ACK results enter a separate
+slot end. Jobs run in order of slot end, lower user first on a tie. A job
+takes 136 cycles and pushes its RRI word and then its DRC word in consecutive
+cycles at its end. Up to eight jobs can wait. ACK results enter a separate
 queue and leave ahead of any waiting RRI, DRC or EVENT word. The queues and
 word formats are given in the Reverse-Link Demodulator Interface, section 5.
 
@@ -481,28 +536,47 @@ share that the forward-link scheduler leaves this block. The worst case is four
 users whose half slots end at one strobe, because the last user's burst waits
 behind the other three.
 
-The budget for that case is given below for each legal value of CONTEXTS.
+The four ACK words then reach the ACK queue ``CPU/2`` cycles apart. The port
+sends one word a cycle with ``mac_res_ready`` high, so none of them waits
+behind another.
+
+The budget for that case is given below. The column for 32 contexts is the
+built configuration. The columns for 40 and 48 contexts are estimates from the
+same cycle counts.
 
 =====================================================  ====  ====  ====
 Step (cycles)                                          32    40    48
 =====================================================  ====  ====  ====
 Strobe registered                                      1     1     1
-Window write                                           1     1     1
-On-time bursts of four users (``4 x CONTEXTS/8``)      16    20    24
-Lane pipeline S0 to S7                                 8     8     8
-ACK sum and threshold                                  2     2     2
+Window write and latest-sample update                  1     1     1
+Readiness check and code step                          2     2     2
+Tap register, first pair of the burst in S0            1     1     1
+Bursts of three earlier users (``3 x CPU/2``)          12    15    18
+Own burst up to its last pair (``CPU/2 - 1``)          3     4     5
+S0 of the last pair to the chip result on the bus      11    11    11
+ACK sum registered, compared and pushed                1     1     1
 ACK queue and output register                          2     2     2
-Total                                                  30    34    38
+Wait on the port behind earlier ACK words              0     0     0
+Total                                                  34    38    42
 =====================================================  ====  ====  ====
 
+A user whose ACK chip meets no other user's at the strobe takes 22 cycles. In
+the bench run ack_align the four ACK words of one half slot left 22, 26, 30
+and 34 cycles after the strobe, and the worst latency was 34 cycles. The
+workload run measured 26 cycles.
+
 The budget assumes that each user's previous group has left the pipeline when
-the strobe arrives. Four users take ``1.5 x CONTEXTS`` issue cycles a chip plus
-the 8-cycle drain, which is 56, 68 or 80 cycles and so below the 88 cycles
-between on-time samples of one context. A slip of -1 shortens that interval to
-44 cycles once, but slips take effect only on chips with
-``j mod 16 = 1``, and the backlog is gone within five chips at 48 contexts,
-well before the next ACK chip at ``j mod 16 = 15``. The figure is measured by
-the ack_align run (section 17).
+the strobe arrives. The last user's last pair issues ``1.5 x CONTEXTS`` cycles
+after the first burst begins, and its next group can become ready only after
+the 11-cycle drain and the position pass of ``CPU + 2`` cycles. That is 73, 87
+or 101 cycles after the strobe, against cycle 90, in which the next chip's
+sample is first seen. At 48 contexts the last user is therefore up to 11 cycles
+late (estimate), but its burst would wait behind the three other bursts until
+cycle 110 in any case, so the latency does not change. A slip of -1 shortens
+the interval between two on-time samples of a context to 44 cycles once. Slips
+take effect only on chips with ``j mod 16 = 1``, and the spare issue cycles of
+each chip (40, 28 or 16 of 88) clear the backlog within a few chips, well
+before the next ACK chip at ``j mod 16 = 15``.
 
 10 H-ARQ Combiner
 =================
@@ -542,8 +616,15 @@ written without reading. Any other word is read, added byte by byte as
 ``filled = max(filled, js + 1)``, and after ``js = n-1`` the region is idle. A
 new ARM replaces one that has not finished and takes effect at the next slot
 boundary of that interlace, with ``js`` restarting at 0. A slot already being
-combined completes under the earlier ARM. Symbols of a slot whose region is
-not armed are discarded.
+combined completes under the earlier ARM. An ARM that takes effect in the
+same cycle as the beginning of a slot of its interlace waits for the next such
+slot. Symbols of a slot whose region is not armed are discarded.
+
+A slot counts in ``filled`` and advances ``js`` once its last word (chip 2047)
+has been written, a few cycles after that chip's result. A start or a stop of
+the user abandons its slot in progress. Words written before it stay, no
+further word of that slot is written, and neither ``js`` nor ``filled`` of the
+region advances for it.
 
 10.4 Stream-out
 ---------------
@@ -554,17 +635,25 @@ stands when the stream starts. QPSK words are sent as stored. BPSK output word
 ``n`` takes the I bytes of stored words ``w0 = 2n`` and ``w1 = 2n + 1`` as
 ``{w1.b6, w1.b4, w1.b2, w1.b0, w0.b6, w0.b4, w0.b2, w0.b0}``, byte 7 first.
 Each word is tagged with user and interlace, the final word carries
-``soft_last``, and an EVENT word is pushed at the end. One stream runs at a time
-and STREAM commands wait in order.
+``soft_last``, and an EVENT word is pushed in the cycle after the transfer of
+that word. One stream runs at a time and STREAM commands wait in order. A
+stream takes ``filled`` in the cycle in which it takes its command from the
+queue, and with ``filled = 0`` it sends nothing and pushes its EVENT in the
+next cycle.
 
 Combining has priority over streaming on an SRAM. When a combine access to a
 region is granted while a stream of that region still has words to read, the
-stream stops reading. The
-words already read are delivered, the last of them carries ``soft_last``, and
-an EVENT with the aborted flag is pushed. The stream shows a word on the port
-only after the next word has been read, or when it is the final word, so an
-abort can always mark a word that has not yet been shown. The exact port
-behaviour is given in the Reverse-Link Demodulator Interface, sections 4 and 9.
+stream is aborted and issues no further read. Reads already issued complete,
+the words they return are delivered, the last of them carries ``soft_last``,
+and an EVENT with the aborted flag is pushed after its transfer. In BPSK a
+stored word read without its odd partner gives no output word. A combine
+access after the stream has issued all its reads does not abort it, and the
+stream completes with the aborted flag 0. The stream shows a word on the port
+only after the next word has been read, or when no further word can arrive, so
+an abort can always mark a word that has not yet been shown. An abort before
+the first read sends no word and pushes its EVENT as soon as nothing is left in
+flight. The port behaviour is given in the Reverse-Link Demodulator Interface,
+sections 4 and 9.
 
 11 Memories
 ===========
@@ -685,8 +774,10 @@ synchronizer.
 Each of ``rst_n`` (core) and ``ring_rst_n`` (ring) is active low and is taken
 through a separate ``rld_reset_sync``, which synchronizes both assertion and
 release. Two flops give ``rst_early_n``, and a third gives the internal reset,
-which clears all other flops of the domain asynchronously. The clocks run
-during reset. In ``test_mode`` the pin drives both outputs directly.
+which clears all other flops of the domain asynchronously. The three flops have
+no reset of their own, so both edges of the pin are taken on a clock edge. The
+clocks run during reset. In ``test_mode`` the pin drives both outputs
+directly.
 
 The edges are numbered as follows. The same numbering holds for the ring
 domain on ``ring_clk``.
@@ -695,6 +786,7 @@ domain on ``ring_clk``.
 Event                                Edge
 ===================================  ===========================================
 Pin sampled low by the first flop    ``A``
+``rst_early_n`` low                  after ``A+1``
 Port handshake flops cleared         ``A+2``, through their D input
 All other flops cleared              just after ``A+2``, asynchronously
 Pin sampled high by the first flop   ``E``
@@ -706,8 +798,11 @@ First edge at which logic acts       ``E+3``
 The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``,
 ``txbus_out_valid`` and, in the ring domain, ``ring_out_valid``) have no
 asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
-they fall on edge ``A+2`` like the rest of the domain, and no port changes
-between clock edges when a reset is asserted.
+they fall on edge ``A+2`` like the rest of the domain, and no valid or ready
+output changes between clock edges when a reset is asserted. The data outputs
+``mac_res_data``, ``soft_data``, ``soft_user``, ``soft_interlace``,
+``soft_last`` and ``ring_out_data`` are cleared asynchronously just after edge
+``A+2``, when their valid is already low.
 
 A core reset alone clears the core domain, which includes the configuration,
 the user state, the positions, the H-ARQ region state, the queues and the
@@ -729,13 +824,23 @@ From edge ``A+2`` of the core reset until the logic acts again:
   later is sample 0,
 * ``mac_cmd_ready`` is first high after edge ``E+3``, so the first command is
   taken at edge ``E+4`` at the earliest,
-* data outputs carry no meaning while their valid is low, and the
-  pass-through data flops, which have no reset, keep their values.
+* data outputs carry no meaning while their valid is low. The pass-through
+  data flops have no reset and keep their values, except that the word
+  sampled at edge ``A+1`` can still reach ``txbus_out_data`` with
+  ``txbus_out_valid`` low.
 
 A transfer whose handshake completes at edge ``A+1`` or ``A+2`` completes on the
-port, and the reset then discards it with the rest of the state. During a ring
-reset ``ring_out_valid`` is low from edge ``A+2`` of ``ring_clk``, and after the
-reset the node ignores ``ring_in_valid`` until it has seen it low.
+port, and the reset then discards it with the rest of the state. The
+pass-through passes the word sampled at edge ``A`` and drops those sampled at
+edges ``A+1`` to ``E+2``.
+
+During a ring reset ``ring_out_valid`` is low from edge ``A+2`` of
+``ring_clk``, and ``ring_out_data`` reads 0. Ring words sampled at edge ``E+3``
+or later are passed on again, two ring cycles later. The node takes part in a
+frame only when the frame's first word follows a cycle in which
+``ring_in_valid`` was sampled low at edge ``E+3`` or later. The first frame
+that can be taken therefore has its first word sampled at edge ``E+4``, and a
+frame whose first word is sampled at edge ``E+3`` is passed on unchanged.
 
 13 Scan and Clock Gating
 ========================
@@ -744,9 +849,9 @@ All flops become scan flops in the layout flow, and the RTL ties
 ``scan_out`` low. There are eight chains. Chains 0 to 6 hold ``core_clk``
 flops and chain 7 holds ``ring_clk`` flops, with ``scan_in[k]`` and
 ``scan_out[k]`` as the ends of chain ``k``. No chain ends on the first stage of
-a synchronizer. ``scan_en`` is not read by the RTL and only drives the scan
-flops. ``test_mode`` bypasses both reset synchronizers and enables the test
-input of all clock gates, so all flops shift.
+a synchronizer. ``scan_en`` and ``scan_in`` are not read by the RTL and only
+connect to the scan flops. ``test_mode`` bypasses both reset synchronizers and
+enables the test input of all clock gates, so all flops shift.
 
 The clock gates are ``rld_clock_gate`` wrappers of sg13g2_slgcp_1. They serve
 each finger-state context, the decoder bins of each user, the two pass-through
@@ -755,12 +860,29 @@ stages and the H-ARQ capture flops.
 14 Size
 =======
 
-The finger contexts set the area. CONTEXTS is planned at 32. After the first
-synthesis it is set to 32, 40 or 48, whichever gives the cell count nearest
-31,000. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip
-miss the 96 that the throughput needs. If 32 contexts already exceed 31,000
-cells, the value stays 32 and the planned size is corrected. The taps of 48
-contexts, 144 a chip, still fit within the 176 slots.
+The finger contexts set the area. CONTEXTS was planned at 32, to be raised to
+40 or 48 after the first synthesis if either came nearer the planned 31,000
+cells. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip miss
+the 96 that the throughput needs. The taps of 48 contexts, 144 a chip, would
+still fit within the 176 slots.
+
+The size figures measured so far are listed below.
+
+===============================================  ============  ==============  ==================================
+Run                                              Cells         Cell area       Contents
+===============================================  ============  ==============  ==================================
+First synthesis, 32 contexts (Yosys, generic     about 52,400  1.08 mm2        No scan flops, no buffering
+mapping to kit cells, slow corner)
+First placement run, 32 contexts                 79,626        1.421 mm2       Scan flops and buffering, 64.2% of
+                                                                               the planned 4.98 mm2 core with the
+                                                                               macros
+===============================================  ============  ==============  ==================================
+
+The first synthesis exceeds 31,000 cells already at 32 contexts, so CONTEXTS
+stays 32 and the planned size is corrected to about 52,400 cells before scan
+insertion. The weighting unit, the scheduler, the finger-state file and the
+decoder take more than half of the cells (section 1.1). The outline is derived
+again from the placed figures in section 15.1.
 
 15 Floorplan
 ============
@@ -770,18 +892,34 @@ contexts, 144 a chip, still fit within the 176 slots.
 
 The outline is a 1.6:1 rectangle with its long side north-south, so that the
 128-bit bus crosses the short way. Utilization is counted as standard cells and
-macros over the core and is 53%. The core area follows from the macro area and
-the cell area after the clock tree and repair:
+macros over the core, and the target is 53%. The outline for 53% is set from
+the routed cell area of the first full pass and frozen with the RTL, because
+the clock tree and repair add 15 to 20% to the placed cell area, and an
+outline sized from the placed area would end above 53%.
 
-* macros 1.776 mm2,
-* cells about 0.73 mm2 when placed with scan flops, and about 0.87 mm2 after the
-  tree and repair (20% more),
-* core ``(1.776 + 0.87) / 0.53 = 4.99 mm2``.
+The first full pass runs on the planned outline, a core of
+1,757.76 x 2,835.00 um (4.98 mm2) inside a die of 1,798.08 x 2,872.80 um,
+whose margins are whole sites and rows. That outline was sized for the planned
+31,000 cells, and the first placement run fills it to 64.2% (section 14).
 
-A die of 1,798 x 2,877 um (ratio 1.600) with a margin of about 20 um on each
-side, rounded to whole sites and rows, gives a core of about 1,758 x 2,837 um. These sizes start the first full pass. The exact
-outline is set from the routed cell area of that pass and frozen with the RTL,
-because an outline sized from the placed cell area would end near 56%.
+Until the routed area is known, the outline is estimated from the placed cell
+area of 1.421 mm2 plus 15 to 20% for the tree and repair. The core is
+``(1.776 + cells) / 0.53``, with the macros at 1.776 mm2, and the die adds the
+same margins of about 20 um a side. The estimates are given below.
+
+=========================================  ===================  ===================
+Quantity (estimate)                        Tree and repair 15%  Tree and repair 20%
+=========================================  ===================  ===================
+Cell area after tree and repair (mm2)      1.634                1.705
+Core area (mm2)                            6.43                 6.57
+Core width x height (um)                   1,997 x 3,222        2,018 x 3,255
+Die width x height (um)                    2,037 x 3,260        2,058 x 3,293
+Die area (mm2)                             6.64                 6.78
+=========================================  ===================  ===================
+
+The geometry in sections 15.2 to 15.5 is given for the first-pass outline. The
+H-ARQ strip stays flush with the east and north core edges in a larger
+outline, so the south band and the free column of section 15.4 grow with it.
 
 15.2 H-ARQ strip
 ----------------
@@ -796,18 +934,18 @@ pins on Metal2), so they are stacked as three pairs whose pin edges face an
 
 An 80 um channel holds 21 rows. Each channel carries the flops of two SRAMs,
 about 280 (64 capture, 64 write data, 10 address and 3 control a macro). With
-tie cells, clock gates and buffers they take about 22,000 um2, which is about
-35% of the channel's 62,800 um2. The rest is left for the routes of 700 pins. The 20 um gaps are
-blocked for placement and carry straps and routes only. The H-ARQ datapath
-runs along the west side of the strip.
+tie cells, clock gates and buffers they take about 22,000 um2 (estimate), which
+is about 35% of the channel's 62,800 um2. The rest is left for the routes of
+700 pins. The 20 um gaps are blocked for placement and carry straps and routes
+only. The H-ARQ datapath runs along the west side of the strip.
 
 15.3 South band
 ---------------
 
-The strip ends ``2,837 - 2,299 = 538 um`` above the south core edge, which
-leaves a macro-free band across the whole width. The 128-bit bus crosses in
-that band, because Metal1 to Metal4 are blocked over the SRAMs and no
-repeater can be placed there. The east pass-through stage sits at the east
+The strip ends ``2,835 - 2,299 = 536 um`` above the south core edge, which
+leaves a macro-free band across the whole width (about 920 to 960 um at the
+estimated outline). The 128-bit bus crosses in that band, because Metal1 to
+Metal4 are blocked over the SRAMs and no repeater can be placed there. The east pass-through stage sits at the east
 pins and the west stage at the west pins, with repeaters on rows between them.
 The 129 wires need about 55 um of one horizontal layer at a pitch of 0.42 um.
 The soft-symbol output queue sits in the band at the south-east corner, and
@@ -824,11 +962,14 @@ The antenna input register sits at the west end of that channel and the lanes
 at its east end.
 
 Between the window SRAMs and the strip a column of
-``1,758 - 702.83 - 784.48 = 270.69 um`` is free over the full height above the
-band. The finger-state file sits east of the lanes and the weighting unit east
-of the file, both spreading north and south along that column. The decoder and
-the MAC port sit in the north-west. The cells take about 27% of the area left
-by the macros, so the units can be placed by data flow without crowding.
+``1,757.76 - 702.83 - 784.48 = 270.45 um`` is free over the full height above
+the band (about 510 to 530 um at the estimated outline). The finger-state file
+sits east of the lanes and the weighting unit east of the file, both spreading
+north and south along that column. The decoder and the MAC port sit in the
+north-west. In the first placement run the cells took 44% of the area left by
+the macros (1.421 of 3.207 mm2). At the estimated outline they would take about
+35% after the tree and repair, so the units can be placed by data flow without
+crowding.
 
 15.5 Pins
 ---------
@@ -873,9 +1014,8 @@ specification and timing-free, and gives for a stimulus the ordered
 outputs of the block: ACK words in order, RRI, DRC and EVENT words in order,
 each soft-symbol word with its tags, ring answers and TAP_COUNT. The
 self-checking top-level testbench is written from this specification and the
-Reverse-Link Demodulator Interface by an engineer other than the RTL's author.
-It compares all outputs with the model and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+Reverse-Link Demodulator Interface, independently of the RTL. It compares all
+outputs with the model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The testbench runs are listed below.
 
@@ -901,13 +1041,28 @@ passthru          The two-cycle pass-through, also checked in all other runs
 
 The workload run prints ``FIGURE tap_chips_per_chip N`` from TAP_COUNT read
 over the ring after a measured number of chips, and each run that produces
-ACK words prints ``FIGURE ack_latency_cycles N`` with its worst ACK latency. The goals are at
-least 96 for the first at 32 contexts and at most 100 for the worst of the
-second over all runs.
+ACK words prints ``FIGURE ack_latency_cycles N`` with its worst ACK latency.
+The goals are at least 96 for the first at 32 contexts and at most 100 for the
+worst of the second over all runs.
+
+All ten runs end with ``BENCH PASS`` on the RTL at 32 contexts, bit-exact
+against the model. The figures that they gave are listed below.
+
+===========  ===============================  ======  ===========================
+Run          Figure                           Value   Goal
+===========  ===============================  ======  ===========================
+workload     ``tap_chips_per_chip``           96      At least 96
+workload     ``ack_latency_cycles``           26      At most 100
+ack_align    ``ack_latency_cycles``           34      At most 100, worst of all
+                                                      runs
+===========  ===============================  ======  ===========================
 
 Assertions in the RTL are active in all runs: the window no-conflict
 assertion in ``rld_window_ram``, the one-lane and idle-slot assertions in
-``rld_scheduler`` and the single-writer assertion in ``rld_finger_rf``. The
-flow adds a placed-design floorplan check (utilization, keep-outs, pin sides,
-macro orientation, scan chains and routing layers) and a utilization script on
-each routed run.
+``rld_scheduler``, the single-writer assertion in ``rld_finger_rf`` and the
+estimate range assertion in ``rld_lane``. The flow adds a placed-design
+floorplan check (utilization, keep-outs, pin sides, macro orientation, scan
+chains and routing layers) and a utilization script on each routed run. The
+flow has reached placement so far, so the routed checks have not run. At 40
+and 48 contexts the block has been neither simulated nor synthesized as a
+whole.
