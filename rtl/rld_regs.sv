@@ -93,55 +93,65 @@ module rld_regs #(
 
     logic        request_sync;
     logic [1:0]  startup;
-    logic        link_open;
+    logic        running;
     link_state_t link_state;
     logic        access_write;
     logic [7:0]  access_addr;
     logic [31:0] access_wdata;
 
+    // The handshake side of the crossing is kept out of the core reset, so a
+    // core reset never drops an acknowledge or its read data while the ring
+    // node may still be sampling them. The request synchronizer is free
+    // running for the same reason.
     rld_sync u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (ring_req),
         .q     (request_sync)
     );
 
-    // The synchronizer shows the request only from the second cycle after
-    // reset. A request already high at that first look was raised before or
-    // during the reset, so it is acknowledged with an error and no access.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            startup        <= '0;
-            link_open      <= 1'b0;
+            startup      <= '0;
+            access_write <= 1'b0;
+            access_addr  <= '0;
+            access_wdata <= '0;
+        end else begin
+            startup <= {startup[0], 1'b1};
+            if ((link_state == LINK_IDLE) & request_sync) begin
+                access_write <= ring_write;
+                access_addr  <= ring_addr;
+                access_wdata <= ring_wdata;
+            end
+        end
+    end
+
+    assign running = startup[1];
+
+    // A request seen while the core is in reset, or in its first two cycles
+    // after it, is acknowledged with an error and makes no access.
+    always_ff @(posedge clk) begin
+        if (~request_sync) begin
             link_state     <= LINK_IDLE;
-            access_write   <= 1'b0;
-            access_addr    <= '0;
-            access_wdata   <= '0;
             core_ack       <= 1'b0;
             core_ack_error <= 1'b0;
         end else begin
-            startup <= {startup[0], 1'b1};
-            if (startup[1] & ~request_sync) begin
-                link_open <= 1'b1;
-            end
-
             case (link_state)
                 LINK_IDLE: begin
-                    if (startup[1] & request_sync) begin
-                        if (link_open) begin
-                            access_write <= ring_write;
-                            access_addr  <= ring_addr;
-                            access_wdata <= ring_wdata;
-                            link_state   <= LINK_ACCESS;
-                        end else begin
-                            core_ack       <= 1'b1;
-                            core_ack_error <= 1'b1;
-                            link_state     <= LINK_RELEASE;
-                        end
+                    if (running) begin
+                        link_state <= LINK_ACCESS;
+                    end else begin
+                        core_ack       <= 1'b1;
+                        core_ack_error <= 1'b1;
+                        link_state     <= LINK_RELEASE;
                     end
                 end
                 LINK_ACCESS: begin
-                    if (access_write) begin
+                    if (~running) begin
+                        core_ack       <= 1'b1;
+                        core_ack_error <= 1'b1;
+                        link_state     <= LINK_RELEASE;
+                    end else if (access_write) begin
                         core_ack       <= 1'b1;
                         core_ack_error <= 1'b0;
                         link_state     <= LINK_RELEASE;
@@ -151,15 +161,11 @@ module rld_regs #(
                 end
                 LINK_READ: begin
                     core_ack       <= 1'b1;
-                    core_ack_error <= 1'b0;
+                    core_ack_error <= ~running;
                     link_state     <= LINK_RELEASE;
                 end
                 default: begin
-                    if (~request_sync) begin
-                        core_ack       <= 1'b0;
-                        core_ack_error <= 1'b0;
-                        link_state     <= LINK_IDLE;
-                    end
+                    link_state <= LINK_RELEASE;
                 end
             endcase
         end
@@ -174,7 +180,7 @@ module rld_regs #(
     logic [USERS-1:0]      user_write;
     logic [3:0]            user_reg;
 
-    assign write_strobe = (link_state == LINK_ACCESS) & access_write;
+    assign write_strobe = (link_state == LINK_ACCESS) & access_write & running;
     assign global_write = write_strobe & (access_addr[7:4] == 4'h0);
     assign user_reg     = access_addr[3:0];
 
@@ -420,17 +426,17 @@ module rld_regs #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_rdata <= '0;
-        end else if (link_state == LINK_READ) begin
-            case (read_class)
-                2'd0:    core_rdata <= global_read;
-                2'd1:    core_rdata <= user_read;
-                default: core_rdata <= {16'd0, position_read};
-            endcase
-        end else if ((link_state == LINK_IDLE) & startup[1] & request_sync & ~link_open) begin
-            core_rdata <= '0;
+    always_ff @(posedge clk) begin
+        if (link_state == LINK_READ) begin
+            if (running) begin
+                case (read_class)
+                    2'd0:    core_rdata <= global_read;
+                    2'd1:    core_rdata <= user_read;
+                    default: core_rdata <= {16'd0, position_read};
+                endcase
+            end else begin
+                core_rdata <= '0;
+            end
         end
     end
 
