@@ -33,11 +33,11 @@
     "files": ["tb/rld_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 16,
+    "seconds": 24,
     "plusargs": ["+test=workload", "+test=ack_align", "+test=core_reset",
                  "+test=ring_reset", "+test=ring_b2b", "+test=backpressure",
                  "+test=harq_abort", "+test=start_phase", "+test=tracking",
-                 "+test=passthru"]
+                 "+test=passthru", "+test=harq_regions"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rld_model.py",

@@ -48,6 +48,7 @@ OP_RING_RESET = 0x0A
 OP_PASSTHRU = 0x0B
 OP_END = 0x0C
 OP_RING_IDLE = 0x0D
+OP_CMD_BLOCKED = 0x0E
 
 FRAME_WRITE = 0
 FRAME_READ = 1
@@ -75,10 +76,12 @@ EXPECT_MUST_DROP = 1 << 1
 EXPECT_ABORTABLE = 1 << 2
 EXPECT_MUST_ABORT = 1 << 3
 EXPECT_DUE = 1 << 4
+EXPECT_EITHER = 1 << 5
 
 SOFT_LAST = 1 << 0
 SOFT_FIRST = 1 << 1
 SOFT_ABORTABLE = 1 << 2
+SOFT_OPTIONAL = 1 << 3
 
 MODE_HIGH = 0
 MODE_LOW = 1
@@ -104,6 +107,8 @@ class Epoch:
         self.noise = 3.0
         self.res_stretches = []
         self.abortable = set()
+        self.either = set()
+        self.either_alt = {}
         self.model = None
         self.samples = []
         self.held_from = None
@@ -159,11 +164,13 @@ class Run:
     # ring host ------------------------------------------------------------
 
     def frame(self, kind, address, data=0, node=NODE, allowed=STATUS_ACCEPTED,
-              gap=10, blocking=True, cut=0, delay=0, extra=0):
+              gap=10, blocking=True, cut=0, words=0, delay=0, extra=0):
+        """Send a frame of three words, or of `cut` (fewer) or `words`
+        (more) with valid high."""
         word0 = (kind << 14) | ((node & 0xF) << 8) | (address & 0xFF)
-        control = (allowed & 0xF) | ((cut & 0xF) << 4) | ((gap & 0xFF) << 8) \
-            | extra | (RING_BLOCKING if blocking else 0)
-        words = cut if cut else 3
+        control = (allowed & 0xF) | (((cut or words) & 0xF) << 4) \
+            | ((gap & 0xFF) << 8) | extra | (RING_BLOCKING if blocking else 0)
+        words = cut or words or 3
         cycles = words + gap + (4 if blocking else 0) + 1
         duration = ring_samples(cycles) + delay / 44.0
         window = self.window(duration)
@@ -175,8 +182,9 @@ class Run:
         self.frame(FRAME_ENUM, 0, self.rng.getrandbits(32), node=node,
                    gap=gap, extra=extra)
 
-    def write(self, address, data, effect=True, **options):
+    def write(self, address, data, effect=True, margin=0, **options):
         _, window = self.frame(FRAME_WRITE, address, data, **options)
+        window = (window[0] - margin, window[1] + margin)
         if effect:
             self.event(window, "write", address, data & 0xFFFFFFFF)
 
@@ -212,15 +220,25 @@ class Run:
 
     # MAC port and sinks ---------------------------------------------------
 
-    def command(self, word, abortable=False, must_abort=False):
-        window = self.window(0.3)
+    def command(self, word, abortable=False, must_abort=False, window=None):
+        taken = self.window(0.3)
         self.op(OP_MAC, args=[word])
-        self.event(window, "command", word)
+        self.event(window or taken, "command", word)
         if abortable:
-            self.epoch.abortable.add((window, word, must_abort))
+            self.epoch.abortable.add((taken, word, must_abort))
 
-    def arm(self, user, interlace, first, length=1):
-        self.command(command_word(OP_ARM, user, interlace, first, length))
+    def arm(self, user, interlace, first, length=1, window=None,
+            either=False):
+        self.command(command_word(OP_ARM, user, interlace, first, length),
+                     window=window)
+        if either:
+            self.epoch.either.add(3 * user + interlace)
+
+    def command_blocked(self, settle, hold, pending):
+        """mac_cmd_ready must stay low for `hold` cycles after `settle`,
+        with `pending` commands still offered."""
+        self.window((settle + hold) / 44.0)
+        self.op(OP_CMD_BLOCKED, args=[settle, hold, pending])
 
     def stream(self, user, interlace, qpsk, **options):
         self.command(command_word(OP_STREAM, user, interlace, qpsk), **options)
@@ -325,6 +343,7 @@ class UserSetup:
         self.sym_shift = 2
         self.misplace = [0] * PER_USER
         self.lead = 4
+        self.pilot_only = False
 
     def offsets(self):
         delays = [delay for antenna in range(2)
@@ -348,7 +367,8 @@ def configure_user(run, setup, start, chip, interlace, arm=True,
     link = run.epoch.links[user]
     segment = Segment(start + setup.lead if centre is None else centre,
                       pn_i, pn_q, long_code, mask_i, mask_q, chip, interlace,
-                      random.Random(run.rng.getrandbits(32)), bpsk=setup.bpsk)
+                      random.Random(run.rng.getrandbits(32)), bpsk=setup.bpsk,
+                      pilot_only=setup.pilot_only)
     segment.start_sample = start
     segment.user = user
     link.add_segment(segment)
@@ -423,8 +443,14 @@ def build_epoch(run, epoch):
     early = evaluate(run, epoch, False)
     late_out = outputs_of(late)
     early_out = outputs_of(early)
+    either = either_streams(run, epoch, early, late)
     for key in late_out:
-        if late_out[key] != early_out[key]:
+        pairs = list(zip(late_out[key], early_out[key]))
+        if key in ("events", "streams"):
+            pairs = [pair for index, pair in enumerate(pairs)
+                     if index not in either]
+        if len(late_out[key]) != len(early_out[key]) or \
+                any(first != second for first, second in pairs):
             raise SystemExit(f"{run.name} epoch {epoch.number}: {key} depend "
                              f"on when an operation lands inside its window")
     for tag, value in late.reads.items():
@@ -436,18 +462,51 @@ def build_epoch(run, epoch):
                              f" at op {tag} depends on timing")
         record["args"][2] = value
     epoch.model = late
-    aborted = {(item[0][1], item[1]) for item in epoch.abortable}
-    for stream in late.streams:
-        word = command_word(OP_STREAM, stream["user"], stream["interlace"],
-                            stream["format"])
-        if (stream["sample"], word) in aborted:
+    aborted = {(item[0][end], item[1]) for item in epoch.abortable
+               for end in (0, 1)}
+    for model in (late, early):
+        for stream in model.streams:
+            word = command_word(OP_STREAM, stream["user"],
+                                stream["interlace"], stream["format"])
+            if (stream["sample"], word) in aborted:
+                continue
+            region = model.regions[3 * stream["user"] + stream["interlace"]]
+            for sample in region.writes:
+                if stream["sample"] - 8 <= sample <= stream["sample"] + 150:
+                    raise SystemExit(f"{run.name}: stream of region "
+                                     f"{3 * stream['user'] + stream['interlace']}"
+                                     f" overlaps a combine at {sample}")
+
+
+def either_streams(run, epoch, early, late):
+    """Streams of regions whose ARM may take effect at either of two slots.
+    One outcome must send words and the other none, so that the testbench
+    can tell them apart by the EVENT word."""
+    found = set()
+    for index, (first, second) in enumerate(zip(early.streams, late.streams)):
+        region = 3 * first["user"] + first["interlace"]
+        if region not in epoch.either or first["words"] == second["words"]:
             continue
-        region = late.regions[3 * stream["user"] + stream["interlace"]]
-        for sample in region.writes:
-            if stream["sample"] - 8 <= sample <= stream["sample"] + 150:
-                raise SystemExit(f"{run.name}: stream of region "
-                                 f"{3 * stream['user'] + stream['interlace']}"
-                                 f" overlaps a combine at {sample}")
+        if bool(first["words"]) == bool(second["words"]):
+            raise SystemExit(f"{run.name}: both outcomes of the ARM of region "
+                             f"{region} send words")
+        full, empty = (early, late) if first["words"] else (late, early)
+        for other in early.streams:
+            if other is not first and \
+                    abs(other["sample"] - first["sample"]) < 40:
+                raise SystemExit(f"{run.name}: stream at {other['sample']} "
+                                 f"too near the stream of region {region}")
+        epoch.either_alt[index] = (full.streams[index]["words"],
+                                   full.events[index]["word"],
+                                   empty.events[index]["word"])
+        found.add(index)
+    missing = epoch.either - {3 * late.streams[index]["user"]
+                              + late.streams[index]["interlace"]
+                              for index in found}
+    if missing:
+        raise SystemExit(f"{run.name}: ARM of regions {sorted(missing)} has "
+                         f"one outcome only, move it nearer the boundary")
+    return found
 
 
 def drop_flags(run, epoch):
@@ -589,15 +648,23 @@ def write_run(run, folder):
                                                   flags["events"])):
             stream = model.streams[index]
             flag |= due_flag(run, epoch, entry["sample"] + 20)
+            words = stream["words"]
+            word = entry["word"]
+            sample = entry["sample"]
+            optional = 0
+            if index in epoch.either_alt:
+                # the sample field carries the EVENT of the other outcome
+                words, word, sample = epoch.either_alt[index]
+                flag |= EXPECT_EITHER
+                optional = SOFT_OPTIONAL
             evt_records.append(expect_record(flag | aborts[index],
                                              epoch.number, ordinal + index,
-                                             entry["sample"], entry["word"]))
+                                             sample, word))
             tag = (stream["user"] << 2) | stream["interlace"]
-            words = stream["words"]
             for position, word in enumerate(words):
                 soft_flags = (SOFT_FIRST if position == 0 else 0) \
                     | (SOFT_LAST if position == len(words) - 1 else 0) \
-                    | (SOFT_ABORTABLE if aborts[index] else 0)
+                    | (SOFT_ABORTABLE if aborts[index] else 0) | optional
                 soft_records.append((soft_flags << 88) | (epoch.number << 80)
                                     | (((ordinal + index) & 0xFFF) << 68)
                                     | (tag << 64) | word)
@@ -675,6 +742,35 @@ def compare_decoded(run):
     return tally, lines
 
 
+def clipped_samples(run):
+    """Samples in which I and Q of one antenna are both -128."""
+    return sum(1 for epoch in run.epochs for word in epoch.samples
+               for shift in (0, 16) if (word >> shift) & 0xFFFF == 0x8080)
+
+
+def stream_bits(run):
+    """For each H-ARQ SRAM, the bits of stored words that streams show
+    as 1 and as 0 (BPSK shows the I bytes only)."""
+    ones = [0] * 6
+    zeros = [0] * 6
+    for epoch in run.epochs:
+        for stream in epoch.model.streams:
+            sram = (3 * stream["user"] + stream["interlace"]) // 2
+            for word in stream["words"]:
+                stored = [word]
+                shown = (1 << 64) - 1
+                if not stream["format"]:
+                    # an output word holds the I bytes of two stored words
+                    stored = [sum(((word >> (8 * (4 * half + b))) & 0xFF)
+                                  << (16 * b) for b in range(4))
+                              for half in range(2)]
+                    shown = 0x00FF00FF00FF00FF
+                for value in stored:
+                    ones[sram] |= value & shown
+                    zeros[sram] |= ~value & shown
+    return ones, zeros
+
+
 def report(run, handle):
     tally, lines = compare_decoded(run)
     model_counts = [(len(e.model.acks), len(e.model.results),
@@ -690,6 +786,15 @@ def report(run, handle):
     for kind, (count, match) in tally.items():
         if count:
             handle.write(f"  {kind}: {match} of {count} decoded as sent\n")
+    clipped = clipped_samples(run)
+    if clipped:
+        handle.write(f"  {clipped} antenna samples with I and Q at -128\n")
+    ones, zeros = stream_bits(run)
+    full = (1 << 64) - 1
+    for sram in range(6):
+        if ones[sram] or zeros[sram]:
+            handle.write(f"  SRAM {sram}: bits shown as 1 {ones[sram]:016x},"
+                         f" as 0 {zeros[sram] & full:016x}\n")
     return tally
 
 
@@ -777,11 +882,38 @@ def run_ack_align():
         configure_start(run, setups[user], 290, 1016, 1, 0)
     run.at(362)
     for user in range(4):
-        configure_start(run, setups[user], 420, 2040, 2, 0)
-    run.at(480)
+        configure_start(run, setups[user], 420, 2000, 2, 0)
+
+    # Start the running users again without a stop, at the sample after the
+    # one that ends their slot. The first chip closes an RRI and DRC symbol
+    # while the decoder still works on the slot that has just ended.
+    reload = 420 + max(setups[0].offsets()) + 2 * 47 + 1
+    run.at(424)
+    for user in range(4):
+        reload_active(run, setups[user], reload, 2031, 1)
+    run.at(reload + 60)
     run.read(REG_STATUS)
     run.end()
     return run
+
+
+def reload_active(run, setup, start, chip, interlace):
+    """Arm a running user for a reload at `start`, with all offsets 0."""
+    user = setup.user
+    run.write(user_register(user, SLOT_POS), chip | (interlace << 16))
+    run.write(user_register(user, START_SAMPLE), start)
+    for register in range((PER_USER + 3) // 4):
+        run.write(user_register(user, OFFSET + register), 0)
+    link = run.epoch.links[user]
+    previous = link.segments[-1]
+    segment = Segment(start, previous.pn_i, previous.pn_q,
+                      previous.long_code, previous.mask_i, previous.mask_q,
+                      chip, interlace, random.Random(run.rng.getrandbits(32)))
+    segment.start_sample = start
+    segment.user = user
+    link.add_segment(segment)
+    run.write(user_register(user, USER_CTRL), 1)
+    assert run.now() < start - 1, f"{run.name}: reload armed too late"
 
 
 def run_tracking():
@@ -794,10 +926,10 @@ def run_tracking():
         paths = [[(10, path_gain(1.0, 40 + 90 * user))] * FINGERS,
                  [(16, path_gain(0.8, -70))] * FINGERS]
         setups[user] = UserSetup(run, user, paths)
-    setups[0].misplace = [1, -1, 1, -1, 0, 1, -1, 0]
-    setups[1].misplace = [-1, 1, 0, 1, 1, -1, -1, 0]
+    setups[0].misplace = [2, -1, 1, -1, 0, 1, -2, 0]
+    setups[1].misplace = [-1, 1, 0, -2, 1, -1, 2, 0]
 
-    # user 2 beyond the spread limit, user 3 with contexts disabled
+    # user 2 beyond the spread limit, user 3 with three contexts disabled
     for user in (2, 3):
         paths = random_paths(run.rng, 30)
         paths = [[(delay, gain * 0.3) for delay, gain in antenna]
@@ -806,7 +938,10 @@ def run_tracking():
     setups[2].paths[0][0] = (0, setups[2].paths[0][0][1])
     setups[2].paths[1][3] = (30, setups[2].paths[1][3][1])
     setups[2].misplace = [0] * (PER_USER - 1) + [216]
-    setups[3].enable = 0x5A
+    setups[3].paths = [[(22, path_gain(0.9, 150))] * FINGERS,
+                       [(26, path_gain(0.7, 10))] * FINGERS]
+    setups[3].misplace = [0, 1, -1, 2, 0, 1, 1, 0]
+    setups[3].enable = 0x5E
     starts = {0: 150, 1: 150, 2: 156, 3: 162}
     for user in range(4):
         configure_user(run, setups[user], starts[user], 960, 0)
@@ -823,8 +958,68 @@ def run_tracking():
     stop_user(run, 2)
     run.write(REG_STATUS, 0xFF)
     run.read(REG_STATUS)
+
+    # Long tracking periods, read after chip 511 or 1535, where no slip may
+    # be decided, and after the period's end. Then a low threshold, which
+    # makes every context slip back and forth. User 1 is strong enough to
+    # clip its samples at -128.
+    for log2, threshold, chip, base, points in (
+            (10, 1500, 400, 800, (535, 1047)),
+            (11, 1500, 1440, 2400, (1559, 2071)),
+            (4, 40, 100, 4000, (180, 260, 340))):
+        restart_tracking(run, log2, threshold, chip, base, points)
+
+    # A strong pilot alone, clipped, fills the pilot sums to +/-512 in 16
+    # chips, so they saturate at +/-511. Antenna phases 0 and 270 degrees,
+    # then 180 and 90, reach all four limits.
+    for base, phases in ((4800, (0, 270)), (5200, (180, 90))):
+        run.at(base)
+        for user in range(4):
+            stop_user(run, user)
+            if user in run.epoch.links:
+                run.epoch.links[(user, base)] = run.epoch.links.pop(user)
+        run.write(REG_TRACK, 4 | (0xFFFF << 16))
+        paths = [[(6, path_gain(12.0, phases[0]))] * FINGERS,
+                 [(9, path_gain(12.0, phases[1]))] * FINGERS]
+        setup = UserSetup(run, 0, paths)
+        setup.pilot_only = True
+        configure_user(run, setup, base + 60, 900, 0)
+        assert run.now() < base + 59, f"{run.name}: pilot user armed too late"
+    run.at(5560)
+    run.read(REG_STATUS)
     run.end()
     return run
+
+
+def restart_tracking(run, log2, threshold, chip, base, points):
+    """Restart all users at `chip` with new tracking settings and read all
+    positions after each chip in `points`."""
+    run.at(base)
+    for user in range(4):
+        stop_user(run, user)
+        run.epoch.links[(user, base)] = run.epoch.links.pop(user)
+    run.write(REG_TRACK, log2 | (threshold << 16))
+    patterns = ([2, -1, 1, 0, -2, 1, -1, 0], [-1, 2, 0, 1, 1, -2, 0, -1],
+                [1, 0, -2, -1, 2, 0, 1, -1], [0, 1, 2, -1, -2, 1, 0, -1])
+    setups = {}
+    for user in range(4):
+        gain = 6.0 if user == 1 else 1.0
+        paths = [[(8 + 3 * user, path_gain(gain, 30 + 70 * user))] * FINGERS,
+                 [(14 + 2 * user, path_gain(0.8 * gain, -60 + 50 * user))]
+                 * FINGERS]
+        setups[user] = UserSetup(run, user, paths)
+        setups[user].misplace = patterns[user]
+    start = base + 160
+    for user in range(4):
+        configure_user(run, setups[user], start + 4 * user, chip, 0)
+    assert run.now() < start - 1, f"{run.name}: restart armed too late"
+
+    for point in points:
+        run.at(start + 60 + 2 * (point - chip))
+        run.pause()
+        for context in range(CONTEXTS):
+            run.read(REG_CONTEXT_POS + context)
+        run.resume()
 
 
 def run_start_phase():
@@ -854,6 +1049,8 @@ def run_start_phase():
     run.at(510)
     run.read(REG_STATUS)
     run.read(REG_USER_ACTIVE)
+    run.write(user_register(3, SLOT_POS), (3 << 16) | 0x5A5)
+    run.read(user_register(3, SLOT_POS))
     run.end()
     return run
 
@@ -923,6 +1120,13 @@ def run_ring_b2b():
     run.write(second, 0x55555555, cut=1, gap=4, effect=False)
     run.read(first)
     run.read(second)
+
+    # words after the third are passed on and otherwise ignored
+    run.write(first, 0x77777777, words=5)
+    run.read(first, words=4)
+    run.other(0x06, 0x12345678, node=5, words=6)
+    run.read(second)
+    run.read(first)
 
     # new address from a second enumeration
     run.enum(node=7)
@@ -1023,6 +1227,16 @@ def run_core_reset():
         run.ring_idle()
         run.delay(300)
         run.read(address, either=value, mask=0xFFFFFFFF)
+
+    # the same pulses inside ring reads, whose data is 0 after an error
+    for offset, length in ((0, 20), (60, 35), (110, 20), (160, 35),
+                           (230, 20), (300, 35)):
+        run.read(REG_ID, gap=1, blocking=False,
+                 allowed=STATUS_ACCEPTED | STATUS_ERROR, extra=RING_MAY_ERROR)
+        run.core_pulse(offset, length)
+        run.wait_reset()
+        run.ring_idle()
+        run.delay(300)
     run.read(REG_ID)
     run.end()
     return run
@@ -1102,6 +1316,145 @@ def run_harq_abort():
     return run
 
 
+def run_harq_regions():
+    """Subpackets of one to three slots in the regions of interlaces 1 and 2
+    and two of interlace 0, ARMs given mid-slot and near a boundary, and a
+    STREAM queue held full."""
+    run = Run("harq_regions", 23)
+    run.passthru(1)
+    run.soft_ready(MODE_RANDOM, 200)
+    run.enum()
+    globals_setup(run, track_log2=4, track_threshold=0xFFFF)
+    setups = {user: UserSetup(run, user) for user in range(4)}
+    for user, shift in ((0, 1), (1, 3), (2, 2), (3, 0)):
+        setups[user].data_shift = shift
+
+    # Segments of (interlace before the first boundary, full slots). Users
+    # 0 and 1 restart after a slot to meet the same interlace again, users 2
+    # and 3 run on and step through the interlaces.
+    segments = {0: [(1, 1)] * 4 + [(0, 1)],
+                1: [(0, 1), (0, 1), (0, 3)],
+                2: [(0, 5)],
+                3: [(0, 5)]}
+    first_start = {0: 170, 1: 200, 2: 230, 3: 260}
+    for user in range(4):
+        configure_user(run, setups[user], first_start[user], 2044,
+                       segments[user][0][0])
+
+    slots = {}
+    actions = []
+    for user in range(4):
+        slots[user] = []
+        start = first_start[user]
+        for number, (interlace, count) in enumerate(segments[user]):
+            if number:
+                end = slots[user][-1][1]
+                start = end + 44
+                actions.append((end + 4, len(actions), restart_action(
+                    run, setups[user], start, interlace, 9 * user)))
+            latest = start + max(setups[user].offsets())
+            for slot in range(count):
+                begin = latest + 2 * (4 + 2048 * slot)
+                slots[user].append((begin, begin + 2 * 2047))
+
+    def begin(user, slot):
+        return slots[user][slot - 1][0]
+
+    def end(user, slot):
+        return slots[user][slot - 1][1]
+
+    def middle(user, slot):
+        return begin(user, slot) + 2048
+
+    def act(sample, function, *arguments, **options):
+        actions.append((sample, len(actions),
+                        lambda: function(*arguments, **options)))
+
+    # first subpackets, given before the first boundary
+    assert run.now() < min(begin(user, 1) for user in range(4)) - 4
+    run.arm(0, 2, 1, 2)
+    run.arm(1, 1, 1, 3)
+    run.arm(2, 1, 1, 2)
+    run.arm(3, 1, 1, 1)
+
+    # user 0: region 2 written at js 0 and 1, then both read and combined
+    act(middle(0, 2), run.arm, 0, 2, 0, 2)
+    act(middle(0, 4), run.arm, 0, 1, 1, 1)
+    act(end(0, 4) + 30, run.stream, 0, 2, 1)
+    act(end(0, 5) + 30, run.stream, 0, 1, 1)
+
+    # user 1: region 4 at js 0 to 2, then regions 5 and 3 in turn
+    act(middle(1, 2), run.arm, 1, 2, 1, 1)
+    act(middle(1, 3), run.arm, 1, 1, 1, 1)
+    act(middle(1, 4), run.arm, 1, 0, 1, 1)
+    act(end(1, 3) + 30, run.stream, 1, 1, 1)
+    act(end(1, 4) + 30, run.stream, 1, 2, 0)
+    act(end(1, 5) + 30, run.stream, 1, 0, 1)
+
+    # user 2: region 7 stays armed across two slots of other interlaces;
+    # region 6 is armed while its own slot runs, which only arms it for the
+    # next slot of interlace 0
+    act(middle(2, 1), run.arm, 2, 2, 1, 2)
+    act(middle(2, 3), run.arm, 2, 0, 1, 1)
+    act(end(2, 3) + 30, run.stream, 2, 0, 1)
+    act(end(2, 4) + 30, run.stream, 2, 1, 1)
+    act(end(2, 5) + 30, run.stream, 2, 2, 1)
+
+    # live symbol shift of user 2, away from the chips that close RRI and
+    # DRC symbols (j mod 16 = 15 falls at begin + 2046 and every 32 samples)
+    scale = setups[2].data_shift | (3 << 8)
+    act(middle(2, 2) + 6, run.write, user_register(2, SCALE), scale,
+        margin=3)
+
+    # user 3: a second ARM during the combined slot of region 10 takes the
+    # next slot of interlace 1; the ARM of region 9 lands within one chip of
+    # its boundary
+    act(middle(3, 1), run.arm, 3, 1, 0, 1)
+    act(middle(3, 1) + 20, run.arm, 3, 2, 1, 1)
+    act(begin(3, 3) - 1, near_boundary_arm, run, 3, 0, begin(3, 3))
+    act(middle(3, 3), run.arm, 3, 2, 0, 1)
+    act(end(3, 2) + 30, run.stream, 3, 2, 1)
+    act(end(3, 3) + 90, run.stream, 3, 0, 1)
+    act(end(3, 4) + 30, run.stream, 3, 1, 1)
+    act(end(3, 5) + 30, run.stream, 3, 2, 1)
+
+    for sample, _, function in sorted(actions, key=lambda item: item[:2]):
+        run.at(sample)
+        function()
+
+    # one stream running, two waiting and one in the command register,
+    # so the ARM behind them waits with mac_cmd_ready low
+    last = max(end(user, 5) for user in range(4)) + 60
+    run.at(last)
+    run.soft_ready(MODE_LOW)
+    run.stream(0, 2, 1)
+    run.stream(2, 1, 1)
+    run.stream(3, 1, 1)
+    run.stream(1, 2, 0)
+    run.arm(0, 0, 1, 1, window=(last, last + 40))
+    run.command_blocked(60, 400, 1)
+    run.soft_ready(MODE_RANDOM, 200)
+    run.at(last + 60)
+    run.read(REG_STATUS)
+    run.end()
+    return run
+
+
+def restart_action(run, setup, start, interlace, phase):
+    def action():
+        configure_start(run, setup, start, 2044, interlace, phase)
+    return action
+
+
+def near_boundary_arm(run, user, interlace, boundary):
+    """ARM taken 20 cycles after the strobe of sample boundary - 1, so
+    less than one chip before the on-time sample of chip 0."""
+    assert run.now() <= boundary - 1 + 0.2, f"{run.name}: ring busy at ARM"
+    run.delay(20)
+    run.arm(user, interlace, 1, 1, window=(boundary - 1, boundary + 1),
+            either=True)
+
+
 def run_passthru():
     run = Run("passthru", 22)
     run.passthru(1)
@@ -1128,6 +1481,7 @@ RUNS = {
     "start_phase": run_start_phase,
     "tracking": run_tracking,
     "passthru": run_passthru,
+    "harq_regions": run_harq_regions,
 }
 
 

@@ -23,7 +23,7 @@ class Segment:
     Chip serial 0 has its centre at sample `centre` over a zero-delay path."""
 
     def __init__(self, centre, pn_i, pn_q, long_code, mask_i, mask_q, chip,
-                 interlace, rng, bpsk=False):
+                 interlace, rng, bpsk=False, pilot_only=False):
         self.centre = centre
         self.pn_i = pn_i
         self.pn_q = pn_q
@@ -33,6 +33,7 @@ class Segment:
         self.chip = chip
         self.interlace = interlace
         self.bpsk = bpsk
+        self.pilot_only = pilot_only
         self.rng = rng
         self.slots = {}
         self.end = None
@@ -61,6 +62,8 @@ class Segment:
         return (self.interlace + slot_number) % 3
 
     def baseband(self, serial):
+        if self.pilot_only:
+            return complex(PILOT_GAIN, 0.0)
         slot_number, chip = self.chip_position(serial)
         content = self.slot_content(slot_number)
         symbol = chip // 16
@@ -146,4 +149,4 @@ def receive(links, length, noise, seed):
 
 
 def quantize(value):
-    return max(-127, min(127, int(round(value))))
+    return max(-128, min(127, int(round(value))))
