@@ -310,7 +310,7 @@ module rld_scheduler #(
 
                     WAIT: begin
                         if (ready) begin
-                            user_state  <= first ? READY : STEP;
+                            user_state  <= user_state_t'(first ? READY : STEP);
                             zero        <= spread_bad;
                             fault_pulse <= spread_bad;
                         end else if (load_pending) begin
@@ -428,8 +428,8 @@ module rld_scheduler #(
                 if (issue_local == LOCAL_WIDTH'(l)) begin
                     cand_ctx[u][0]            = CTX_WIDTH'(BASE + 2 * l);
                     cand_ctx[u][1]            = CTX_WIDTH'(BASE + 2 * l + 1);
-                    cand_ontime_addr[u][0]    = position[BASE + 2 * l][7:0];
-                    cand_ontime_addr[u][1]    = position[BASE + 2 * l + 1][7:0];
+                    cand_ontime_addr[u][0]    = 8'(position[BASE + 2 * l]);
+                    cand_ontime_addr[u][1]    = 8'(position[BASE + 2 * l + 1]);
                     cand_ontime_enable[u][0]  = ctx_enable[BASE + 2 * l];
                     cand_ontime_enable[u][1]  = ctx_enable[BASE + 2 * l + 1];
                     cand_ontime_antenna[u][0] = (2 * l) >= FINGERS;
@@ -439,7 +439,7 @@ module rld_scheduler #(
             for (int l = 0; l < CONTEXTS_PER_USER; l++) begin
                 if (issue_local == LOCAL_WIDTH'(l)) begin
                     cand_pair_ctx[u]     = CTX_WIDTH'(BASE + l);
-                    pair_position        = position[BASE + l][7:0];
+                    pair_position        = 8'(position[BASE + l]);
                     pair_slip            = slip_last[BASE + l];
                     cand_pair_enable[u]  = ctx_enable[BASE + l];
                     cand_pair_antenna[u] = l >= FINGERS;

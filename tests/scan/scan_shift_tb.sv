@@ -98,8 +98,8 @@ module scan_shift_tb;
     // ------------------------------------------------------------------------
     // scan_in changes and scan_out is sampled at the falling edge, half a
     // period away from the shifting edge. The bit sent before rising edge n
-    // must leave the chain after rising edge n + length - 1, so it is seen at
-    // the falling edge that follows rising edge n + length.
+    // reaches the last flop at rising edge n + length - 1 and is seen at the
+    // falling edge after it.
     initial begin
         for (int chain = 0; chain < CHAINS; chain++) begin
             lfsr[chain] = 32'h1234_5678 ^ (32'h9E37_79B9 * (chain + 1));

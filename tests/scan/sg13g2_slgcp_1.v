@@ -1,10 +1,10 @@
 // ============================================================================
-// sg13g2_slgcp_1.v    Clock gate model for own simulations
+// sg13g2_slgcp_1.v    Clock gate model for simulation
 // ============================================================================
 
-// The kit's Liberty describes this cell only as an integrated clock gate, so
-// Yosys leaves it out, and its Verilog model routes every input through the
-// timing check's delayed nets, which neither simulator here drives.
+// Yosys builds no model of this cell from the kit's Liberty, and the kit's
+// Verilog model takes its inputs through the delayed nets of timing checks
+// that Verilator ignores.
 module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 
     output GCLK;
