@@ -1,0 +1,186 @@
+# ============================================================================
+# cts.tcl    Clock trees, early SRAM clock, timing repair
+# ============================================================================
+
+set analysis_corners {slow fast}
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The SRAM clock pins must arrive ahead of the registers, which the tree
+# builder cannot give. They are taken off the clock net while the register
+# trees are built and joined to a higher level of the tree afterwards.
+set sram_clock_iterms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterms {}
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        $iterm disconnect
+        lappend iterms $iterm
+    }
+    if {![llength $iterms]} {
+        flow_fail "macro [$inst getName] has no connected clock pin"
+    }
+    dict set sram_clock_iterms $inst $iterms
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -balance_levels \
+    -apply_ndr none
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_mean [mean_clock_arrival core_clk slow]
+puts [format "Register mean arrival of core_clk at the slow corner: %.3f ns" $register_mean]
+
+# ----------------------------------------------------------------------------
+# Early SRAM clock
+# ----------------------------------------------------------------------------
+# Nets of the tree above a register's clock pin, leaf first. A net below a
+# clock gate is dropped, because the SRAM clock must run freely.
+proc ungated_clock_nets {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        set cell [[$driver_inst getMaster] getName]
+        if {[string match sg13g2_buf_* $cell]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $cell]} {
+            set nets {}
+            set net [[$driver_inst findITerm CLK] getNet]
+        } else {
+            flow_fail "clock net [$net getName] is driven by $cell"
+        }
+    }
+    return $nets
+}
+
+# Arrival of a net at its driver, slow corner (ns)
+proc net_arrival {net clock} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    return [dict get [clock_arrival_at $name $clock] slow]
+}
+
+# The capture flop of the first data output shares the SRAM's place
+proc capture_clock_iterm {macro} {
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && [[$load getMTerm] getName] eq "D"} {
+                return [[$load getInst] findITerm CLK]
+            }
+        }
+    }
+    flow_fail "macro [$macro getName] has no capture flop"
+}
+
+set target [expr {$register_mean - $sram_clock_early - $sram_clock_buffer_est}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach {macro iterms} $sram_clock_iterms {
+    set best ""
+    foreach net [ungated_clock_nets [capture_clock_iterm $macro]] {
+        set arrival [net_arrival $net core_clk]
+        if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no tree net arrives early enough for [$macro getName]"
+    }
+
+    set name [string map {. _} [$macro getName]]
+    set clock_net [odb::dbNet_create $block ${name}_clk]
+    $clock_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clk_buf]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $clock_net
+    foreach iterm $iterms {
+        $iterm connect $clock_net
+    }
+    set pin_box [[lindex $iterms 0] getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock of %s taps %s at %.3f ns" [$macro getName] [$best getName] $best_arrival]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which only exists now
+read_sdc_checked $::env(SDC_FILE)
+estimate_parasitics -placement
+
+print_clock_tree_figures cts
+foreach corner $analysis_corners {
+    set mean($corner) [mean_clock_arrival core_clk $corner]
+}
+foreach {macro iterms} $sram_clock_iterms {
+    set pin "[$macro getName]/[[[lindex $iterms 0] getMTerm] getName]"
+    set arrival [clock_arrival_at $pin core_clk]
+    foreach corner $analysis_corners {
+        set early [expr {$mean($corner) - [dict get $arrival $corner]}]
+        puts [format "cts: SRAM clock %-28s %-5s %6.3f ns ahead of the register mean" \
+            [$macro getName] $corner $early]
+        if {$corner eq "slow" && $early < $sram_clock_early_min} {
+            flow_fail "SRAM clock of [$macro getName] is only $early ns early"
+        }
+    }
+}
+print_corner_slacks cts-tree
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+
+# Scan enable is freed so that the shift paths get hold repair as well
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+global_connect
+check_supply_pins
+check_constrained
+
+write_db $stage_dir/$design_top.odb
+estimate_parasitics -placement
+print_clock_tree_figures cts
+print_corner_slacks cts
+write_stage_report cts
+write_long_paths $stage_dir/long_paths.txt 60

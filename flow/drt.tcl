@@ -1,0 +1,34 @@
+# ============================================================================
+# drt.tcl    Detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Guides come from the global route stored in the database
+detailed_route \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer $max_signal_layer \
+    -output_drc $stage_dir/route_drc.rpt \
+    -output_maze $stage_dir/maze.log \
+    -droute_end_iter $drt_end_iteration \
+    -save_guide_updates \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+set violations 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+    set report [open $stage_dir/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+puts "drt: $violations routing violations"
+
+write_db $stage_dir/$design_top.odb
+if {$violations} {
+    flow_fail "$violations routing violations remain, see $stage_dir/route_drc.rpt"
+}

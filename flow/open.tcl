@@ -1,0 +1,36 @@
+# ============================================================================
+# open.tcl    Kit views, stage database and constraints
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set_thread_count $::env(THREADS)
+set stage_dir $::env(STAGE_DIR)
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach macro $sram_masters {
+    read_lef $sram_lef($macro)
+}
+
+read_liberty $stdcell_lib(slow)
+foreach macro $sram_masters {
+    read_liberty $sram_lib($macro,slow)
+}
+
+if {[info exists ::env(INPUT_DB)] && [file extension $::env(INPUT_DB)] eq ".odb"} {
+    read_db $::env(INPUT_DB)
+    check_macros {R0 MX}
+    read_sdc_checked $::env(SDC_FILE)
+    set_dont_use $place_dont_use
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock  -layer Metal4
+
+    # Routing layer settings live in the session, not in the database
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

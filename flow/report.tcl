@@ -1,0 +1,125 @@
+# ============================================================================
+# report.tcl    Stage report of timing, area and utilization
+# ============================================================================
+
+proc write_stage_report {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set cell_count  0
+    set cell_area   0.0
+    set macro_count 0
+    set macro_area  0.0
+    set placed      1
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            incr macro_count
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            incr cell_count
+            set cell_area [expr {$cell_area + $area}]
+            if {![$inst isPlaced]} {
+                set placed 0
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+    if {$placed} {
+        estimate_parasitics -placement
+    }
+
+    set report_file $::env(STAGE_DIR)/${stage}_report.txt
+    sta::redirect_file_begin $report_file
+    puts "Stage $stage, slow corner, OCV and uncertainty from the SDC"
+    puts ""
+    puts [format "%-22s %12d" "Standard cells" $cell_count]
+    puts [format "%-22s %12.0f um2" "Standard cell area" $cell_area]
+    puts [format "%-22s %12d" "Macros" $macro_count]
+    puts [format "%-22s %12.0f um2" "Macro area" $macro_area]
+    puts [format "%-22s %12.0f um2" "Core area" $core_area]
+    puts [format "%-22s %12.1f %%" "Utilization" $utilization]
+    puts [format "%-22s %12s" "Wire parasitics" [expr {$placed ? "placement estimate" : "none"}]]
+    puts ""
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    puts ""
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -format end -digits 3
+    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+
+    puts [format "%s: %d cells, %.0f um2, utilization %.1f%%, WNS %.3f ns, TNS %.3f ns" \
+        $stage $cell_count $cell_area $utilization \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# ----------------------------------------------------------------------------
+# Long paths by unit
+# ----------------------------------------------------------------------------
+proc unit_of {name} {
+    if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
+
+proc path_summary {path_end} {
+    # Pins run from the endpoint back to the launching clock pin
+    set end_pin [$path_end pin]
+    set start_pin ""
+    set insts {}
+    foreach pin [[$path_end path] pins] {
+        set start_pin $pin
+        set inst [$pin instance]
+        if {[$inst is_leaf] && [lindex $insts end] ne $inst} {
+            lappend insts $inst
+        }
+        if {$pin ne $end_pin && ([get_name [$pin port]] in {CLK A_CLK B_CLK} || [$pin is_top_level_port])} {
+            break
+        }
+    }
+    set levels [expr {[llength $insts] - 2}]
+    if {[$start_pin is_top_level_port]} {
+        incr levels
+    }
+    if {[$end_pin is_top_level_port]} {
+        incr levels
+    }
+    set start [get_full_name $start_pin]
+    set end   [get_full_name $end_pin]
+    return [format "%8.3f %6d  %-14s %-14s %s -> %s" \
+        [sta::time_sta_ui [$path_end slack]] $levels \
+        [unit_of $start] [unit_of $end] $start $end]
+}
+
+# The worst endpoints overall, then the worst path into each unit
+proc write_long_paths {file count} {
+    set ends [find_timing_paths -path_delay max -group_path_count 20000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set header [format "%8s %6s  %-14s %-14s %s" Slack Levels "Start unit" "End unit" "Start -> end"]
+    set out [open $file w]
+    puts $out "Worst endpoints"
+    puts $out $header
+    foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
+        puts $out [path_summary $path_end]
+    }
+    puts $out ""
+    puts $out "Worst path into each unit"
+    puts $out $header
+    set seen {}
+    foreach path_end $ends {
+        set unit [unit_of [get_full_name [$path_end pin]]]
+        if {$unit in $seen} continue
+        lappend seen $unit
+        puts $out [path_summary $path_end]
+    }
+    close $out
+}

@@ -1,0 +1,112 @@
+# ============================================================================
+# settings.tcl    Kit views and settings by flow stage
+# ============================================================================
+
+set design_top             rld_top
+set core_period            9.2477
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set kit_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef            $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set stdcell_lib(slow)      $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast)      $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+set harq_master            RM_IHPSG13_1P_1024x64_c2_bm_bist
+set window_master          RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_masters           [list $harq_master $window_master]
+foreach macro $sram_masters {
+    set sram_lef($macro)       $kit_dir/sg13g2_sram/lef/$macro.lef
+    set sram_lib($macro,slow)  $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    set sram_lib($macro,fast)  $kit_dir/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Scan flops, clock gates and hold delay cells are kept for the later stages.
+set synth_dont_use {
+    sg13g2_sdf*       sg13g2_lgcp_1     sg13g2_slgcp_1    sg13g2_sighold
+    sg13g2_dfrbp_*    sg13g2_dl*        sg13g2_antennanp
+    sg13g2_ebufn_*    sg13g2_einvn_*    sg13g2_fill_*     sg13g2_decap_*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan (um)
+# ----------------------------------------------------------------------------
+set site_name              CoreSite
+
+# Margins are whole sites and rows, so the core edges sit on both track grids.
+set core_margin_x          20.16
+set core_margin_y          18.90
+set core_width             1757.76
+set core_height            2835.00
+
+set die_width              [expr {$core_width + 2 * $core_margin_x}]
+set die_height             [expr {$core_height + 2 * $core_margin_y}]
+set core_llx               $core_margin_x
+set core_lly               $core_margin_y
+set core_urx               [expr {$core_llx + $core_width}]
+set core_ury               [expr {$core_lly + $core_height}]
+
+# H-ARQ strip along the east edge, three pairs facing pin channels
+set harq_channel           80.0
+set harq_pair_gap          20.0
+set harq_channel_density   30
+
+# Window pair at the west edge, centred on the core height
+set window_channel         60.0
+set window_channel_density 40
+
+# Row cut around every macro
+set macro_halo_x           10.0
+set macro_halo_y           4.0
+
+# Routing layers and tracks
+set min_signal_layer       Metal2
+set max_signal_layer       TopMetal1
+set pin_layer_hor          Metal3
+set pin_layer_ver          Metal4
+set track_layers           {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+set top_track_offset       1.64
+set top_track_pitch        3.28
+set layer_adjustment       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_core_chains       7
+set scan_ring_chain        7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width             0.44
+set top_strap_width        4.0
+set top_strap_spacing      4.0
+set top_strap_pitch        75.6
+set top_strap_offset       20.0
+set sram_strap_width       2.0
+set sram_strap_pitch       20.0
+set sram_strap_offset      6.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density          0.55
+set place_dont_use {
+    sg13g2_lgcp_1     sg13g2_slgcp_1    sg13g2_sighold    sg13g2_dfrbp_2
+    sg13g2_sdfbbp_1   sg13g2_antennanp  sg13g2_ebufn_*    sg13g2_einvn_*
+    sg13g2_dlygate*   sg13g2_dl*
+}
+set max_fanout             8
