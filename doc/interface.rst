@@ -394,12 +394,17 @@ Acknowledge lowered                      1 after the synchronized request is low
 ------------------------
 
 While the core is in reset, as seen by the ring node through its synchronizer,
-each WRITE and READ to the block is answered with status 3. The core first
-looks at the request at core edge ``E+5``. If the request is high then, it was
-raised before or during the reset, and the core acknowledges it with the error
-flag and makes no access, so the next answer shows prev 3. Requests raised
-later are served normally. The node raises no new request until it has seen
-the acknowledge low.
+each WRITE and READ to the block is answered with status 3. The core side of
+the handshake (request synchronizer, acknowledge, error flag and read data) is
+not cleared by the core reset, so an acknowledge and its read data stay valid
+until the request falls, even when a core reset arrives in the middle of the
+handshake. A request seen while the core is in reset, or in its first two
+cycles after the reset ends (core edges up to ``E+4``), is acknowledged with
+the error flag and makes no access, so the next answer shows prev 3. An access
+already acknowledged before the reset keeps its outcome (prev 1 and its read
+data), although the core reset then clears the registers. Requests seen from
+edge ``E+5`` on are served normally. The node raises no new request until it
+has seen the acknowledge low.
 
 A ring reset clears the ring node, its address, its prev field and its read
 data, and drops a pending request. An access whose request the core has

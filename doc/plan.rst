@@ -897,10 +897,10 @@ the routed cell area of the first full pass and frozen with the RTL, because
 the clock tree and repair add 15 to 20% to the placed cell area, and an
 outline sized from the placed area would end above 53%.
 
-The first full pass runs on the planned outline, a core of
+The first placement ran on the planned outline, a core of
 1,757.76 x 2,835.00 um (4.98 mm2) inside a die of 1,798.08 x 2,872.80 um,
 whose margins are whole sites and rows. That outline was sized for the planned
-31,000 cells, and the first placement run fills it to 64.2% (section 14).
+31,000 cells, and the first placement run filled it to 64.2% (section 14).
 
 Until the routed area is known, the outline is estimated from the placed cell
 area of 1.421 mm2 plus 15 to 20% for the tree and repair. The core is
@@ -917,9 +917,16 @@ Die width x height (um)                    2,037 x 3,260        2,058 x 3,293
 Die area (mm2)                             6.64                 6.78
 =========================================  ===================  ===================
 
-The geometry in sections 15.2 to 15.5 is given for the first-pass outline. The
-H-ARQ strip stays flush with the east and north core edges in a larger
-outline, so the south band and the free column of section 15.4 grow with it.
+The trial outline of the flow takes the upper estimate, rounded to whole sites
+(0.48 um) and rows (3.78 um): a core of 2,019.84 x 3,258.36 um (6.58 mm2,
+4,208 sites by 862 rows) inside a die of 2,060.16 x 3,296.16 um (6.79 mm2,
+ratio 1.600). It stays in force until the outline is frozen from the routed
+cell area of the first full pass.
+
+The geometry in sections 15.2 to 15.5 is given for the planned outline where
+it names a size. The H-ARQ strip stays flush with the east and north core
+edges in the larger outline, so the south band and the free column of section
+15.4 grow with it.
 
 15.2 H-ARQ strip
 ----------------
@@ -1035,8 +1042,12 @@ harq_abort        A combine into a streaming region, commands on a streaming
                   region
 start_phase       Starts at programmed sample counts with ring writes at
                   varied phases against the strobe
-tracking          Fingers placed off the path, slips checked against the model
+tracking          Fingers placed a half chip and a whole chip off the path,
+                  slips checked against the model, periods up to 2,048 chips,
+                  samples of -128 and saturating pilot sums
 passthru          The two-cycle pass-through, also checked in all other runs
+harq_regions      Multi-slot subpackets over all twelve regions and six SRAMs,
+                  ARMs in mid-slot, a blocked command port
 ================  ============================================================
 
 The workload run prints ``FIGURE tap_chips_per_chip N`` from TAP_COUNT read
@@ -1045,7 +1056,7 @@ ACK words prints ``FIGURE ack_latency_cycles N`` with its worst ACK latency.
 The goals are at least 96 for the first at 32 contexts and at most 100 for the
 worst of the second over all runs.
 
-All ten runs end with ``BENCH PASS`` on the RTL at 32 contexts, bit-exact
+All eleven runs end with ``BENCH PASS`` on the RTL at 32 contexts, bit-exact
 against the model. The figures that they gave are listed below.
 
 ===========  ===============================  ======  ===========================
