@@ -26,18 +26,56 @@ FLOORPLAN_DB  := $(BUILD)/floorplan/$(TOP).odb
 SCAN_DB       := $(BUILD)/scan/$(TOP).odb
 PDN_DB        := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB      := $(BUILD)/place/$(TOP).odb
+CTS_DB        := $(BUILD)/cts/$(TOP).odb
+GRT_DB        := $(BUILD)/grt/$(TOP).odb
+DRT_DB        := $(BUILD)/drt/$(TOP).odb
+FINAL_DB      := $(BUILD)/final/$(TOP).odb
+FINAL_GDS     := $(BUILD)/final/$(TOP).gds
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
-# Each stage reads the previous stage's database and writes its own
-run_openroad = mkdir -p $(BUILD)/$(1) && start=$$(date +%s) && \
-	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) \
+# Each stage reads the previous stage's database and writes its own into the
+# folder named by the third argument, by default the stage's own name
+run_openroad = mkdir -p $(BUILD)/$(or $(3),$(1)) && start=$$(date +%s) && \
+	STAGE_DIR=$(BUILD)/$(or $(3),$(1)) INPUT_DB=$(2) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1).tcl \
-	> $(BUILD)/$(1)/$(1).log 2>&1 || (tail -25 $(BUILD)/$(1)/$(1).log; exit 1); \
-	grep -E "^$(1):" $(BUILD)/$(1)/$(1).log; \
-	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/$(1).log
+	> $(BUILD)/$(or $(3),$(1))/$(1).log 2>&1 || (tail -25 $(BUILD)/$(or $(3),$(1))/$(1).log; exit 1); \
+	grep -E "^($(1)|$(or $(3),$(1)))[a-z-]*:" $(BUILD)/$(or $(3),$(1))/$(1).log || true; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(or $(3),$(1))/$(1).log
 
-.PHONY: all synth floorplan scan pdn place check image early clean
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A checkout laid anew gets new dates while the build folder survives, so no
+# stage depends on a source file's date. Each stage depends on a stamp that
+# holds the hashes of its inputs and settings and is rewritten only when they
+# change, and on the previous stage's output.
+synth_inputs     := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
+floorplan_inputs := $(SDC_FILE) flow/floorplan.tcl $(SETTINGS)
+scan_inputs      := $(SDC_FILE) flow/scan.tcl $(SETTINGS)
+pdn_inputs       := $(SDC_FILE) flow/pdn.tcl $(SETTINGS)
+place_inputs     := $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+cts_inputs       := $(SDC_FILE) flow/cts.tcl flow/corners.tcl $(SETTINGS)
+grt_inputs       := $(SDC_FILE) flow/grt.tcl flow/corners.tcl $(SETTINGS)
+drt_inputs       := $(SDC_FILE) flow/drt.tcl $(SETTINGS)
+final_inputs     := $(SDC_FILE) flow/finish.tcl flow/corners.tcl $(SETTINGS)
+gds_inputs       := flow/stream_gds.py
+views_inputs     := $(SDC_FILE) flow/views.tcl $(SETTINGS)
 
-all: place
+stamp = $(BUILD)/$(1)/inputs.sha256
+
+$(BUILD)/%/inputs.sha256: FORCE
+	@flow/stage_hash.sh $@ $($*_inputs) -- CONTEXTS=$(CONTEXTS) THREADS=$(THREADS) \
+	SDC_FILE=$(SDC_FILE)
+
+FORCE:
+
+.PRECIOUS: $(BUILD)/%/inputs.sha256
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan scan pdn place cts grt drt final gds views check image \
+	route-image early signoff own-checks clean ci ci-function FORCE
+
+all: gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -47,27 +85,62 @@ floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+drt: $(DRT_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
-$(SYNTH_NETLIST): $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
+$(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(BUILD)/synth
 	STAGE_DIR=$(BUILD)/synth REPORT_DIR=$(BUILD)/synth \
 	$(YOSYS) -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 	cat $(BUILD)/synth/synth_stat.txt | grep -E "cells|Chip area" | head -3
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.tcl $(SETTINGS)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan)
 	$(call run_openroad,floorplan,$(SYNTH_NETLIST))
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan.tcl $(SETTINGS)
+$(SCAN_DB): $(FLOORPLAN_DB) $(call stamp,scan)
 	$(call run_openroad,scan,$(FLOORPLAN_DB))
 
-$(PDN_DB): $(SCAN_DB) flow/pdn.tcl $(SETTINGS)
+$(PDN_DB): $(SCAN_DB) $(call stamp,pdn)
 	$(call run_openroad,pdn,$(SCAN_DB))
 
-$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+$(PLACE_DB): $(PDN_DB) $(call stamp,place)
 	$(call run_openroad,place,$(PDN_DB))
 
+$(CTS_DB): $(PLACE_DB) $(call stamp,cts)
+	$(call run_openroad,cts,$(PLACE_DB))
+
+$(GRT_DB): $(CTS_DB) $(call stamp,grt)
+	$(call run_openroad,grt,$(CTS_DB))
+
+$(DRT_DB): $(GRT_DB) $(call stamp,drt)
+	$(call run_openroad,drt,$(GRT_DB))
+
+$(FINAL_DB): $(DRT_DB) $(call stamp,final)
+	$(call run_openroad,finish,$(DRT_DB),final)
+
+# The GDS is streamed from the final DEF with the kit's cell layouts merged
+$(FINAL_GDS): $(FINAL_DB) $(call stamp,gds)
+	mkdir -p $(BUILD)/gds
+	$(PYTHON) flow/stream_gds.py $(TOP) $(BUILD)/final/$(TOP).def $@ 2>&1 | tee $(BUILD)/gds/gds.log
+
 # ----------------------------------------------------------------------------
-# Checks and views
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Timing models are written one corner a session; the slow session also
+# writes the abstract
+views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
+
+$(BUILD)/views/$(TOP)_%.lib: $(FINAL_DB) $(call stamp,views)
+	mkdir -p $(BUILD)/views
+	STAGE_DIR=$(BUILD)/views INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(BUILD)/final/$(TOP).spef \
+	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	> $(BUILD)/views/views_$*.log 2>&1 || (tail -25 $(BUILD)/views/views_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
 # ----------------------------------------------------------------------------
 check: $(PLACE_DB)
 	INPUT_DB=$(PLACE_DB) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
@@ -77,8 +150,35 @@ image: $(PLACE_DB)
 	STAGE_DIR=$(BUILD)/place INPUT_DB=$(PLACE_DB) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -gui -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
+route-image: $(FINAL_DB)
+	STAGE_DIR=$(BUILD)/final INPUT_DB=$(FINAL_DB) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -gui -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
 early: $(PLACE_DB)
-	$(SIGNOFF) run signoff/rld.toml --early $(PLACE_DB)
+	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --early $(PLACE_DB) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+own-checks: $(FINAL_DB)
+	@test -x scripts/run_own_checks.sh || { echo "scripts/run_own_checks.sh is missing"; exit 1; }
+	scripts/run_own_checks.sh $(FINAL_DB) build/own_checks/final
+
+# Both the command and the own checks run, and either failure fails the target
+signoff: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST)
+	status=0; \
+	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --out build/signoff/rld || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-function:
+	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --only lock,design,bench,mutants \
+	--out build/signoff/ci_function
+
+ci: ci-function place check early
 
 clean:
 	rm -rf $(BUILD)

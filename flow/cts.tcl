@@ -43,6 +43,67 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none
 
+# ----------------------------------------------------------------------------
+# Fanout of the trees
+# ----------------------------------------------------------------------------
+# The tree builder can leave a buffer with more sinks than Liberty's limit of
+# 8, which binds clocks as well. The loads of such a net are split by position
+# into groups of at most 8, each behind a new buffer.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc split_wide_clock_nets {limit buffer_cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set split  0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set loads {}
+        foreach iterm [input_loads $net] {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+        if {[llength $loads] <= $limit} continue
+        set group_count [expr {([llength $loads] + $limit - 1) / $limit}]
+        if {$group_count > $limit} {
+            flow_fail "clock net [$net getName] has [llength $loads] loads"
+        }
+        set loads [lsort -integer -index 0 $loads]
+        for {set group 0} {$group < $group_count} {incr group} {
+            set name [$net getName]_split$group
+            set group_net [odb::dbNet_create $block $name]
+            $group_net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master ${name}_buf]
+            set sum_x 0
+            set sum_y 0
+            set members [lrange $loads [expr {$group * $limit}] [expr {$group * $limit + $limit - 1}]]
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $group_net
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+        }
+        incr split
+    }
+    return $split
+}
+
+puts "Clock nets split for fanout: [split_wide_clock_nets $max_fanout $cts_root_buffer]"
+detailed_placement
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -104,6 +165,7 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach {macro iterms} $sram_clock_iterms {
     set best ""
     foreach net [ungated_clock_nets [capture_clock_iterm $macro]] {
+        if {[llength [input_loads $net]] >= $max_fanout} continue
         set arrival [net_arrival $net core_clk]
         if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
             set best $net

@@ -12,9 +12,7 @@ detailed_route \
     -bottom_routing_layer Metal1 \
     -top_routing_layer $max_signal_layer \
     -output_drc $stage_dir/route_drc.rpt \
-    -output_maze $stage_dir/maze.log \
     -droute_end_iter $drt_end_iteration \
-    -save_guide_updates \
     -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -28,7 +26,9 @@ if {[file exists $stage_dir/route_drc.rpt]} {
 }
 puts "drt: $violations routing violations"
 
-write_db $stage_dir/$design_top.odb
+# A routed database with violations is kept under its own name for debugging
 if {$violations} {
+    write_db $stage_dir/${design_top}_violations.odb
     flow_fail "$violations routing violations remain, see $stage_dir/route_drc.rpt"
 }
+write_db $stage_dir/$design_top.odb

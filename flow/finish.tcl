@@ -35,6 +35,7 @@ write_sdc -no_timestamp $stage_dir/$design_top.sdc
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules -lef_res
 write_spef $stage_dir/$design_top.spef
+read_spef $stage_dir/$design_top.spef
 
 print_clock_tree_figures final
 print_corner_slacks final

@@ -15,9 +15,19 @@ foreach macro $sram_masters {
     read_lef $sram_lef($macro)
 }
 
-read_liberty $stdcell_lib(slow)
-foreach macro $sram_masters {
-    read_liberty $sram_lib($macro,slow)
+# Stages after placement load the fast views too, for hold
+if {![info exists analysis_corners]} {
+    set analysis_corners {slow}
+}
+if {[llength $analysis_corners] > 1} {
+    define_corners {*}$analysis_corners
+}
+foreach corner $analysis_corners {
+    set corner_option [expr {[llength $analysis_corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option $stdcell_lib($corner)
+    foreach macro $sram_masters {
+        read_liberty {*}$corner_option $sram_lib($macro,$corner)
+    }
 }
 
 if {[info exists ::env(INPUT_DB)] && [file extension $::env(INPUT_DB)] eq ".odb"} {

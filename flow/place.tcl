@@ -70,6 +70,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Capture flops fixed at SRAM pins: $capture_flops"
 
 # ----------------------------------------------------------------------------
+# H-ARQ datapath region
+# ----------------------------------------------------------------------------
+# The combiner's read multiplexers and write bus serve all six SRAMs. Left
+# free, they are placed in line with the pins and the buses cross the strip
+# upright, where only TopMetal1 is open. A region along the strip's west side
+# keeps them beside it, so each bus leaves its channel westward.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set strip_x1 {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $harq_master} continue
+    set box [$inst getBBox]
+    if {$strip_x1 eq "" || [$box xMin] < $strip_x1} {
+        set strip_x1 [$box xMin]
+    }
+    lappend strip_y [$box yMin] [$box yMax]
+}
+set region_x2 [expr {$strip_x1 - int($macro_halo_x * $dbu)}]
+set region_x1 [expr {$region_x2 - int($harq_region_width * $dbu)}]
+set region [odb::dbRegion_create $block harq_datapath]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_x1 [tcl::mathfunc::min {*}$strip_y] \
+    $region_x2 [tcl::mathfunc::max {*}$strip_y]
+set group [odb::dbGroup_create $region harq_datapath]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "u_harq.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "H-ARQ datapath region: $members cells, [expr {$harq_region_width}] um wide"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density

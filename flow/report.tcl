@@ -2,7 +2,7 @@
 # report.tcl    Stage report of timing, area and utilization
 # ============================================================================
 
-proc write_stage_report {stage} {
+proc write_stage_report {stage {parasitics placement}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -29,8 +29,8 @@ proc write_stage_report {stage} {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-    if {$placed} {
-        estimate_parasitics -placement
+    if {$placed && $parasitics in {placement global_routing}} {
+        estimate_parasitics -$parasitics
     }
 
     set report_file $::env(STAGE_DIR)/${stage}_report.txt
@@ -43,7 +43,7 @@ proc write_stage_report {stage} {
     puts [format "%-22s %12.0f um2" "Macro area" $macro_area]
     puts [format "%-22s %12.0f um2" "Core area" $core_area]
     puts [format "%-22s %12.1f %%" "Utilization" $utilization]
-    puts [format "%-22s %12s" "Wire parasitics" [expr {$placed ? "placement estimate" : "none"}]]
+    puts [format "%-22s %12s" "Wire parasitics" [expr {$placed ? $parasitics : "none"}]]
     puts ""
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

@@ -41,8 +41,8 @@ set site_name              CoreSite
 # Margins are whole sites and rows, so the core edges sit on both track grids.
 set core_margin_x          20.16
 set core_margin_y          18.90
-set core_width             1757.76
-set core_height            2835.00
+set core_width             2019.84
+set core_height            3258.36
 
 set die_width              [expr {$core_width + 2 * $core_margin_x}]
 set die_height             [expr {$core_height + 2 * $core_margin_y}]
@@ -104,9 +104,48 @@ set sram_strap_offset      6.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density          0.55
+set harq_region_width      250.0
 set place_dont_use {
     sg13g2_lgcp_1     sg13g2_slgcp_1    sg13g2_sighold    sg13g2_dfrbp_2
     sg13g2_sdfbbp_1   sg13g2_antennanp  sg13g2_ebufn_*    sg13g2_einvn_*
     sg13g2_dlygate*   sg13g2_dl*
 }
 set max_fanout             8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree as well, so clusters stay at 8.
+set cts_root_buffer        sg13g2_buf_16
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size       8
+set cts_cluster_diameter   60
+set cts_buffer_distance    100
+
+# SRAM clock pins arrive ahead of the register mean at the slow corner
+set sram_clock_pins        {A_CLK B_CLK}
+set sram_clock_early       1.0
+set sram_clock_early_min   0.84
+set sram_clock_buffer      sg13g2_buf_4
+set sram_clock_buffer_est  0.15
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set hold_margin            0.05
+set hold_cells             {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set antenna_cell           sg13g2_antennanp
+set antenna_iterations     5
+set antenna_margin         10
+set grt_setup_floor        -0.6
+set drt_end_iteration      64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules              $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -103,8 +103,8 @@ foreach entry $harq {
     incr index
 }
 set band [expr {$strip_bottom - $core_lly}]
-result [expr {$band >= 500.0 && $band <= 580.0}] \
-    [format "H-ARQ strip ends %.2f um above the south core edge, about 540 expected" $band]
+result [expr {$band >= 500.0}] \
+    [format "H-ARQ strip ends %.2f um above the south core edge, at least 500 expected for the bus band" $band]
 
 set window [boxes_of $macros $window_master]
 result [expr {[llength $window] == 2}] "[llength $window] window SRAMs, 2 expected"

@@ -1,0 +1,24 @@
+# Runs of rld_top
+
+One row a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty; hold is at the
+fast corner where a clock tree exists. Area is standard-cell area without
+fill. Each run has a record (`.rst`) and a layout picture in this folder.
+
+| Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
+|---|---|---|---|---|---|---|---|---|---|---|
+| [001](001_planned_outline_place.rst) | de818ef | placement, planned outline | +0.988 | 0 | -0.545 (ideal clocks, not repaired) | 3,262 (trial global route) | not run | 79,589 | 1.421 | 64.2% |
+| [002](002_trial_outline_place.rst) | see record | placement, trial outline | +0.988 | 0 | -0.553 (ideal clocks, not repaired) | not run | not run | 79,634 | 1.422 | 48.6% |
+
+## Mutant survivors that no port-level test exposes
+
+From `signoff run --only mutants` (26 of 30 caught over all modules, 19 of 20
+in control logic). Each was read against the bench; the reasons are below.
+
+| Survivor | Change | Why the ports cannot show it |
+|---|---|---|
+| 6 | `u_decoder.g_stage[0].line` never reset | always loaded before it is read |
+| 16 | reset bypass input inverted under `test_mode` | `test_mode` is 0 in every functional run; scan mode is checked by the scan shift simulation |
+| 23 | lane 1 port-A read decode for context 2 | lane 1 reads port A only for odd contexts' on-time taps |
+| 25 | `grant_pair[1]` stuck at 0 in the user tag of pair taps | pair taps use only their context and chip downstream |
+| 103 | first group's drain count | the first group after a start has no pairs or slips, so its drain ends long before the next chip |
