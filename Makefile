@@ -145,6 +145,8 @@ $(BUILD)/views/$(TOP)_%.lib: $(FINAL_DB) $(call stamp,views)
 check: $(PLACE_DB)
 	INPUT_DB=$(PLACE_DB) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	scripts/check_floorplan.tcl
+	INPUT_DB=$(PLACE_DB) $(OPENROAD) -no_init -no_splash -exit \
+	scripts/check_port_flops.tcl
 
 image: $(PLACE_DB)
 	STAGE_DIR=$(BUILD)/place INPUT_DB=$(PLACE_DB) QT_QPA_PLATFORM=offscreen \
