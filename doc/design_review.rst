@@ -212,8 +212,9 @@ the plan, and nothing was run.
      - The asynchronous clear is delayed by one cycle, and the port handshake
        flops have no asynchronous clear and are cleared through D in that
        cycle (section 12.2).
-     - core_reset and ring_reset runs, and a planned check that the port
-       handshake flops have no asynchronous clear in the synthesized netlist
+     - core_reset and ring_reset runs, and the port flop check of ``make
+       check`` (the five handshake port registers have RESET_B tied high in
+       the placed netlist, run 002)
 
 4 Corrections from Implementation
 =================================
@@ -237,8 +238,8 @@ the floorplan and has not been reviewed yet.
        +256, which the planned 9-bit value cannot hold.
      - Major
      - Despread values are 10 bits, from -256 to +256 (section 6.1).
-     - bit-exact comparison with the model in all runs. Whether a run reaches
-       +256 is not checked
+     - bit-exact comparison with the model in all runs; the tracking run feeds
+       1,043 samples with I and Q both at -128
    * - 2
      - With a tracking period of 2,048 chips, the early-minus-late sum
        reaches about 4.2 million, beyond the range of the planned 20-bit sum.
