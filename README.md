@@ -21,7 +21,7 @@ testbench are complete at full size, and the layout has reached placement.
 The clock tree, routing, GDS and the full `signoff` run have not been done.
 
 Measured results against the targets of the requirements are listed below.
-Figures come from commit `COMMIT` unless a row says otherwise.
+Figures come from commit `119454e` (bench, mutants and run 002, reproduced by a clean-clone run of `.ci/run`) unless a row says otherwise.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
