@@ -7,10 +7,9 @@ source $::env(FLOW_DIR)/open.tcl
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Guides come from the global route stored in the database
+# Guides come from the global route stored in the database, and the layers
+# from set_routing_layers in open.tcl
 detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_signal_layer \
     -output_drc $stage_dir/route_drc.rpt \
     -droute_end_iter $drt_end_iteration \
     -verbose 1

@@ -75,7 +75,9 @@ puts "Capture flops fixed at SRAM pins: $capture_flops"
 # The combiner's read multiplexers and write bus serve all six SRAMs. Left
 # free, they are placed in line with the pins and the buses cross the strip
 # upright, where only TopMetal1 is open. A region along the strip's west side
-# keeps them beside it, so each bus leaves its channel westward.
+# keeps them beside it, so each bus leaves its channel westward. A gap is left
+# between the region and the strip, where the buses turn at the channel
+# mouths.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set strip_x1 {}
@@ -87,7 +89,7 @@ foreach inst [$block getInsts] {
     }
     lappend strip_y [$box yMin] [$box yMax]
 }
-set region_x2 [expr {$strip_x1 - int($macro_halo_x * $dbu)}]
+set region_x2 [expr {$strip_x1 - int(($macro_halo_x + $harq_region_gap) * $dbu)}]
 set region_x1 [expr {$region_x2 - int($harq_region_width * $dbu)}]
 set region [odb::dbRegion_create $block harq_datapath]
 $region setRegionType INCLUSIVE

@@ -74,7 +74,10 @@ set track_pitch_x          0.48
 set track_pitch_y          0.42
 set top_track_offset       1.64
 set top_track_pitch        3.28
-set layer_adjustment       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The H-ARQ buses leave their channels at the west end, where the routes
+# turn from Metal3 and Metal5 to Metal2 and Metal4 and every layer is full.
+# The adjustments are kept low enough for those mouths to route.
+set layer_adjustment       {Metal2 0.5 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.15}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -105,6 +108,7 @@ set sram_strap_offset      6.0
 # ----------------------------------------------------------------------------
 set place_density          0.55
 set harq_region_width      250.0
+set harq_region_gap        30.0
 set place_dont_use {
     sg13g2_lgcp_1     sg13g2_slgcp_1    sg13g2_sighold    sg13g2_dfrbp_2
     sg13g2_sdfbbp_1   sg13g2_antennanp  sg13g2_ebufn_*    sg13g2_einvn_*
@@ -139,7 +143,7 @@ set hold_cells             {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dly
 # Routing
 # ----------------------------------------------------------------------------
 set antenna_cell           sg13g2_antennanp
-set antenna_iterations     5
+set antenna_iterations     3
 set antenna_margin         10
 set grt_setup_floor        -0.6
 set drt_end_iteration      64
