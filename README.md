@@ -9,19 +9,24 @@ finger contexts and eight kit SRAMs. The specification is
 [doc/interface.rst](doc/interface.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/002_trial_outline_place.png" width="220" alt="Placed rld_top">
+<img src="runs/003_region_tree_global_route.png" width="220" alt="rld_top at global route">
 
-*Placed design, run 002 (trial outline 2,060 x 3,296 um): H-ARQ strip on the
-east edge, window SRAMs at the west edge.*
+*Run 003 at global route (trial outline 2,060 x 3,296 um): H-ARQ strip on the
+east edge with its datapath region to the west, window SRAMs at the west
+edge.*
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and the layout has reached placement.
-The clock tree, routing, GDS and the full `signoff` run have not been done.
+testbench are complete at full size. The layout has reached global route with
+clock trees, timing repair at both corners and no overflow (run 003).
+Detailed routing, GDS and the full `signoff` run have not been completed.
 
 Measured results against the targets of the requirements are listed below.
-Figures come from commit `119454e` (bench, mutants and run 002, reproduced by a clean-clone run of `.ci/run`) unless a row says otherwise.
+Function figures come from commit `119454e` (reproduced by a clean-clone
+run of `.ci/run`); layout figures come from run 003, whose scripts are in
+commit `d63c557` (the placement of run 003 passes `make check` and
+`signoff --early`).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -30,11 +35,13 @@ Figures come from commit `119454e` (bench, mutants and run 002, reproduced by a 
 | Bench against the model | bit-exact | 11 of 11 runs pass | `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
 | RTL coverage | 90% lines and branches | passes (3 of 3 items) | `signoff --only coverage` |
-| Core clock, slow corner with OCV | 9.2477 ns | placed WNS +0.988 ns, TNS 0 (ideal clocks) | run 002 |
-| Cells | about 31,000 planned | 73,684 synthesized, 79,589 placed | runs 001, 002 |
-| Utilization | 53% | 48.6% at placement | run 002 |
-| Outline | 1.6:1, long side north-south | 2,060.16 x 3,296.16 um die (trial) | run 002 |
-| Hold, both corners | no violation | not repaired yet | open |
+| Core clock, slow corner with OCV | 9.2477 ns | WNS +0.988 ns placed (ideal clocks); +0.002 ns, TNS 0 after the tree and repair, global-route estimates | run 003 |
+| Cells | about 31,000 planned | 73,684 synthesized, 79,649 placed, 85,977 at global route | run 003 |
+| Utilization | 53% | 48.6% placed, 51.4% at global route | run 003 |
+| Outline | 1.6:1, long side north-south | 2,060.16 x 3,296.16 um die (trial) | run 003 |
+| Hold, both corners | no violation | +0.193 ns slow, +0.005 ns fast at global route | run 003 |
+| Clock skew, core_clk | port registers within 300 ps of the mean (signoff rule) | 0.58 ns spread over all registers, slow corner (not yet balanced) | run 003 |
+| Routing overflow | none | 0 at global route | run 003 |
 | Static IR drop | 3% a rail | not run | open |
 | DRC, LVS | clean | not run | open |
 
@@ -49,13 +56,14 @@ Closed:
 - Reference model, vector generator and the self-checking testbench, passing
   bit-exact; mutants and coverage meet their bars.
 - Constraints for the `func` and `shift` modes and the flow through placement
-  with scan chains stitched by placement.
+  with scan chains stitched by placement; clock trees with the early SRAM
+  clock, repair at both corners and global route without overflow.
 
 Open:
-- Clock tree, timing repair at both corners, routing, GDS and the full
-  `signoff` run (first full pass).
-- Congestion over the H-ARQ strip seen in a trial global route of run 001
-  (3,262 overflow on the planned outline).
+- Detailed routing, fill, GDS and the full `signoff` run (first full pass);
+  the own checks on a final database.
+- The core clock tree spreads 0.58 ns over its registers (gated decoder bins
+  early, finger-state branches late) and is not balanced yet.
 - Mutant survivors that no port-level test can expose are listed in
   [runs/README.md](runs/README.md).
 - RTL freeze is not declared.

@@ -8,8 +8,8 @@ fill. Each run has a record (`.rst`) and a layout picture in this folder.
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
 |---|---|---|---|---|---|---|---|---|---|---|
 | [001](001_planned_outline_place.rst) | de818ef | placement, planned outline | +0.988 | 0 | -0.545 (ideal clocks, not repaired) | 3,262 (trial global route) | not run | 79,589 | 1.421 | 64.2% |
-| [002](002_trial_outline_place.rst) | see record | placement, trial outline | +0.988 | 0 | -0.553 (ideal clocks, not repaired) | not run | not run | 79,634 | 1.422 | 48.6% |
-| [003](003_region_tree_global_route.rst) | not committed | global route, trial outline | +0.002 (global-route estimate) | 0 | +0.005 (fast) | 0 | not run | 85,977 | 1.604 | 51.4% |
+| [002](002_trial_outline_place.rst) | 119454e | placement, trial outline | +0.988 | 0 | -0.553 (ideal clocks, not repaired) | not run | not run | 79,634 | 1.422 | 48.6% |
+| [003](003_region_tree_global_route.rst) | d63c557 | global route, trial outline | +0.002 (global-route estimate) | 0 | +0.005 (fast) | 0 | not run | 85,977 | 1.604 | 51.4% |
 
 ## Mutant survivors that no port-level test exposes
 
