@@ -10,7 +10,7 @@ Run 001 filled the planned core to 64.2% before the clock tree, so the core
 was enlarged to the trial outline for 53% after the tree and repair
 (Reverse-Link Demodulator Specification, section 15.1): core 2,019.84 x
 3,258.36 um inside a die of 2,060.16 x 3,296.16 um. The H-ARQ datapath
-(``u_harq``) was given an inclusive region 150 um wide west of the SRAM strip,
+(``u_harq``) was given an inclusive region 250 um wide west of the SRAM strip,
 because run 001 placed the read multiplexers in line with the pins and the
 read buses then crossed the macros. Everything else is as in run 001.
 
