@@ -9,8 +9,8 @@ Run 003: Trial Outline, Clock Tree, Global Route
 This pass continued run 002 on the trial outline (core 2,019.84 x 3,258.36 um)
 through placement, clock trees and global route. Timing is at the
 slow corner with 5% OCV and the specification's uncertainty, and hold at both
-corners once the trees exist. Detailed routing did not start, so there is no
-routed layout, GDS or sign-off figure from this pass.
+corners once the trees exist. Detailed routing starts from this global route,
+and its figures, the GDS and the sign-off results belong to the next record.
 
 Placement
 ---------
@@ -124,8 +124,8 @@ The placed design at global route is shown in
 ``003_region_tree_global_route.png``, with the region and its gap west of the
 strip.
 
-Not run or not checked in this record: detailed routing, fill, GDS,
-extraction and every sign-off check on the layout; the shift mode's setup in
+Not checked in this record: detailed routing, fill, GDS, extraction and
+every sign-off check on the layout; the shift mode's setup in
 the flow (its hold paths are repaired by freeing the scan enable); the core
 clock skew of 0.54 ns at the slow corner, which comes from the decoder's gated
 bins (early) and the finger-state file's branches (late), has not been
