@@ -40,7 +40,7 @@ commit `d63c557` (the placement of run 003 passes `make check` and
 | Utilization | 53% | 48.6% placed, 51.4% at global route | run 003 |
 | Outline | 1.6:1, long side north-south | 2,060.16 x 3,296.16 um die (trial) | run 003 |
 | Hold, both corners | no violation | +0.193 ns slow, +0.005 ns fast at global route | run 003 |
-| Clock skew, core_clk | port registers within 300 ps of the mean (signoff rule) | 0.58 ns spread over all registers, slow corner (not yet balanced) | run 003 |
+| Clock skew, core_clk | registers on port paths near the mean arrival (`signoff` clocks check) | 0.58 ns spread over all registers, slow corner (not yet balanced) | run 003 |
 | Routing overflow | none | 0 at global route | run 003 |
 | Static IR drop | 3% a rail | not run | open |
 | DRC, LVS | clean | not run | open |
@@ -83,6 +83,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | Synthesis, floorplan, scan, power grid and placement under `build/rld/` |
 | `make check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make gds` | Clock tree, global and detailed route, fill and GDS (detailed routing not yet completed on this design) |
+| `make signoff` | Rebuilds to GDS, runs `signoff run signoff/rld.toml` and the own checks (not yet run to completion) |
 | `python3 model/gen_cases.py` | Regenerates the bench vectors in `tests/cases/` |
 | `scripts/run_own_checks.sh DB` | Scan shift simulation, four-state simulation and layout targets |
 
