@@ -25,8 +25,12 @@ hierarchy -check -top $design_top
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------
-synth -top $design_top -run :fine
-synth -top $design_top -run fine:check
+# No FSM extraction: Yosys recodes a state register under a name that the
+# RTL lacks, and the sign-off proof of register next states then finds
+# registers without a partner (run 005: u_regs.link_state and read_class,
+# whose recoding left 32 u_regs.core_rdata registers unproved).
+synth -top $design_top -nofsm -run :fine
+synth -top $design_top -nofsm -run fine:check
 chformal -remove
 delete {t:$print}
 
