@@ -102,6 +102,13 @@ proc split_wide_clock_nets {limit buffer_cell} {
 }
 
 puts "Clock nets split for fanout: [split_wide_clock_nets $max_fanout $cts_root_buffer]"
+
+# Long clock wires are buffered. In run 005 a leaf net of five registers
+# spread over 864 um (clknet_8_205_0_clk_regs, on one sg13g2_buf_16) came to
+# 234 ps of clock slew at the typical corner, against the 150 ps of the
+# specification, and 11 clock pins were over it.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_max_wire_length
 detailed_placement
 
 set ::clock_tree_built 1

@@ -15,9 +15,9 @@ set_propagated_clock [all_clocks]
 # Clock nets take the same layers as the signals
 set_routing_layers -clock $min_signal_layer-$max_signal_layer
 
-# Congestion is allowed here so that the reports below are written. The stage
-# fails after them while any tile overflows. The router writes its report only
-# when a tile overflows, so an old one is removed first.
+# Congestion is allowed here so that the timing and paths below are written.
+# The stage fails after them while any tile overflows. The router writes its
+# report only when a tile overflows, so an old one is removed first.
 file delete -force $stage_dir/congestion.rpt
 global_route \
     -guide_file $stage_dir/$design_top.guide \
@@ -37,17 +37,30 @@ puts "grt: $congested_tiles congested tiles"
 estimate_parasitics -global_routing
 print_corner_slacks grt-route
 
+# A congested route stops here, with its paths written: antenna repair on it
+# loses the routes (EST-0005 in the first try of run 006)
+if {$congested_tiles} {
+    write_long_paths $stage_dir/long_paths.txt 60
+    flow_fail "$congested_tiles tiles overflow at global route, see $stage_dir/congestion.rpt"
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair at global route
 # ----------------------------------------------------------------------------
-# Only what the tree stage left is repaired, and a congested route not at
-# all, because its detours would mislead the repair. The repair runs ahead of
+# Only what the tree stage left is repaired. The repair runs ahead of
 # the antenna diodes, because the resizer loses its parasitics state after
 # them (EST-0104).
 # The route is held incrementally, so that only the nets that the repair and
 # the legalizer change are routed again.
-if {!$congested_tiles && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
+#
+# Slew and capacitance are repaired first, on the routes' lengths: in run 005
+# the tree stage's repair left long nets (up to 476 fF on one buffer) that
+# only the ECO saw, and 112 pins over their slew limit stayed at sign-off.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "grt: electrical violations $electrical"
+if {($electrical > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     global_route -start_incremental
+    repair_design
     repair_timing -setup -repair_tns 100
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
@@ -88,9 +101,6 @@ check_supply_pins
 # stops the flow ahead of detailed routing.
 write_stage_report grt global_routing
 write_long_paths $stage_dir/long_paths.txt 60
-if {$congested_tiles} {
-    flow_fail "$congested_tiles tiles overflow at global route, see $stage_dir/congestion.rpt"
-}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $grt_setup_floor} {
     flow_fail "setup misses by more than [expr {-$grt_setup_floor}] ns at global route"
 }

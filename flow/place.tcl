@@ -124,6 +124,11 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Every port that switches gets a buffer of its own (sign-off's electrical
+# check); in run 005, 73 ports met a register or a gate directly, among them
+# the pass-through inputs, whose hold at the fast corner then hung on the
+# port's wire alone. The test inputs are free here, so they are buffered too.
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

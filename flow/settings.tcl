@@ -125,6 +125,7 @@ set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size       8
 set cts_cluster_diameter   60
 set cts_buffer_distance    100
+set cts_max_wire_length    600
 
 # SRAM clock pins arrive ahead of the register mean at the slow corner
 set sram_clock_pins        {A_CLK B_CLK}
@@ -136,7 +137,9 @@ set sram_clock_buffer_est  0.15
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-set hold_margin            0.05
+# Run 005 repaired hold to 0.05 ns in the flow's own timing, and sign-off
+# still found -0.016 ns at the fast corner on two decoder paths
+set hold_margin            0.08
 set hold_cells             {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------------
@@ -145,6 +148,7 @@ set hold_cells             {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dly
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     3
 set antenna_margin         10
+set antenna_drt_rounds     3
 set grt_setup_floor        -0.6
 set drt_end_iteration      64
 
