@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 set analysis_corners {slow fast}
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 
 set_propagated_clock [all_clocks]
 
@@ -140,6 +141,8 @@ while {[eco_misses] && $round < $eco_max_rounds} {
     global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
     detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
     global_connect
+    # Rerouted nets can break the antenna rule again
+    repair_routed_antennas eco$round $antenna_drt_rounds
 
     set round_db $stage_dir/${design_top}_round$round.odb
     write_db $round_db
