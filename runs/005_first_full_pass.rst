@@ -163,28 +163,57 @@ Die ratio for 53%              1.6006
 Sign-off
 --------
 
-``signoff run signoff/rld.toml -j 8 --record`` on the final database, GDS
-and synthesized netlist of the pass, in the ``func`` and ``shift`` modes,
-had printed the results below when this record was written. Its DRC (the
-kit's deck on the 122 MB GDS, in several parts) had run for over 50 minutes
-and had not ended, so the run has no verdict and wrote no
-``runs/signoff.csv`` yet; its results, as printed::
+The first ``signoff run signoff/rld.toml -j 8 --record`` on this pass was
+stopped while its DRC was still running, with every other check printed
+(structure and crossings then failed on configuration: the reserved command
+bits and the crossings were listed in ``signoff/rld.toml`` at ``b8786f8``,
+and ``--only structure,crossings`` passed 7 of 7 and 8 of 8 items).
 
-    PASS  lock         2 of 2 items        PASS  grid         7 of 7 items
-    PASS  design       14 of 14 items      PASS  parasitics   3 of 3 items
-    PASS  size         2 of 2 items        FAIL  electrical   6 of 19 items
-    PASS  bench        15 of 15 items      FAIL  slack        33 of 36 items
-    FAIL  structure    5 of 6 items        PASS  corners      12 of 12 items
-    PASS  coverage     3 of 3 items        PASS  macros       11 of 11 items
-    FAIL  antenna      0 of 1 items        PASS  exceptions   3 of 3 items
-    PASS  placement    3 of 3 items        PASS  constrained  19 of 19 items
-    FAIL  crossings    1 of 2 items        FAIL  clocks       14 of 16 items
-    PASS  equiv        6 of 6 items        PASS  sdc          21 of 21 items
-    PASS  routing      6 of 6 items        PASS  power        4 of 4 items
-    PASS  gatesim      22 of 22 items      PASS  ir           2 of 2 items
-    PASS  mutants      2 of 2 items        FAIL  rtl          5 of 6 items
-    PASS  lvs          11 of 11 items      (drc, levels, goals, faults and
-                                           record had not printed)
+The run was made again, complete, on the same final database, GDS and
+synthesized netlist, with the configuration and pending list of commit
+``5cc47bc``: ``signoff run signoff/rld.toml -j 7 --record`` in the ``func``
+and ``shift`` modes, 6,524 s, most of it in DRC. It wrote
+``runs/signoff.csv``. Its results::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  bench        15 of 15 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    OPEN  antenna      0 of 1 items passed, 322 s
+    PASS  placement    3 of 3 items passed, 322 s
+    PASS  crossings    8 of 8 items passed, 361 s
+    PASS  grid         7 of 7 items passed, 390 s
+    PASS  equiv        6 of 6 items passed, 397 s
+    FAIL  electrical   6 of 19 items passed, 621 s
+    PASS  parasitics   3 of 3 items passed, 623 s
+    OPEN  slack        33 of 36 items passed, 651 s
+    PASS  corners      12 of 12 items passed, 653 s
+    PASS  macros       11 of 11 items passed, 698 s
+    PASS  exceptions   3 of 3 items passed, 1449 s
+    OPEN  clocks       14 of 16 items passed, 1457 s
+    PASS  constrained  19 of 19 items passed, 1457 s
+    PASS  sdc          21 of 21 items passed, 1499 s
+    PASS  power        4 of 4 items passed, 1505 s
+    PASS  gatesim      22 of 22 items passed, 1660 s
+    PASS  routing      6 of 6 items passed, 1674 s
+    PASS  ir           2 of 2 items passed, 1936 s
+    OPEN  rtl          5 of 6 items passed, 2300 s
+    PASS  lvs          11 of 11 items passed, 2492 s
+    PASS  mutants      2 of 2 items passed, 2683 s
+    PASS  drc          3 of 3 items passed, 6524 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+                  RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rld (not signed off): 24 passed; failed: electrical;
+      open: rtl, antenna, slack, clocks
 
 The misses, from the report::
 
@@ -192,11 +221,15 @@ The misses, from the report::
                 u_lane1.s4_sum_q[2]; 109 of 27724 endpoints miss, by 60.13 ns in all
     slack       hold/func/fast_1p32V_m40C: -0.015623 ns, u_decoder.g_bins[3].rri_bin[173]
                 to u_decoder.stream_rri[8]; 2 of 27713 endpoints miss (shift alike)
+    electrical  port_buffers: 76 ports meet logic with no buffer or pad between:
+                mac_cmd_data[28], mac_cmd_data[30], mac_cmd_data[31], mac_cmd_ready,
+                mac_res_data[0] and 71 more
     electrical  slew/func/slow_1p08V_125C: 112 pins over; worst 3.344 ns (at most 2.507)
                 at u_finger_rf.g_entry[30].u_clock_gate.u_icg/GATE
     electrical  capacitance/func/slow_1p08V_125C: 38 pins over; worst fanout31133/X
                 476.5 fF (at most 300); the typical and fast corners and the shift
                 mode alike, and 8 SRAM data pins over slew at those corners
+                (u_harq0.u_sram/A_DIN[30] 0.5437 ns at the fast corner, at most 0.38)
     antenna     106 nets break an antenna rule: _09157_ on Metal4 at u_decoder.g_4261/A0
                 (ratio 541.40, at most 200.00) and 105 more
     clocks      slew/func/typ_1p20V_25C: 233.67 ps (at most 150),
@@ -204,16 +237,33 @@ The misses, from the report::
     rtl         registers: 32 of 13695 registers' next states differ from the RTL:
                 u_regs.core_rdata[*]; 1 register of the final netlist has no
                 partner: u_regs.g_5607
-    structure   unread_input: 21 unread inputs not listed: mac_cmd_data[23:3]
-    crossings   unlisted/func: 111 crossings with no [[crossing]] entry
 
-Structure and crossings were configuration: the reserved command bits
-(interface, section 5.3) are now listed under ``[[allow]]``, and the resets,
-the handshake synchronizers and the data held under them under
-``[[crossing]]`` (commit ``b8786f8``). ``signoff run --only
-structure,crossings`` then passed both (7 of 7 and 8 of 8 items). Every
-other miss is a row of ``signoff/pending`` with its figure; the run started
-before those rows existed, so it printed them as failures.
+The verdict is FAIL, not OPEN, because one miss was not on the pending
+list: ``port_buffers`` (76 ports), which the stopped run had left among the
+unprinted items. It is now a row of ``signoff/pending``; every other miss
+was listed there, and the command shows those as OPEN with their rows.
+
+The recorded figures (``runs/signoff.csv``, written by the command)::
+
+    setup_slack_ns -1.38047     hold_slack_ns -0.015674    period_ns 9.2477
+    cell_area_um2 1.63512e+06   core_area_um2 6.58137e+06  die_area_um2 6.79062e+06
+    wire_length_um 6.71828e+06  power_mw 96.6726           synth_cells 73676
+    bench_tap_chips_per_chip 96 bench_ack_latency_cycles 26
+    timed_endpoints 68708       excepted_endpoints 322     exceptions 15
+
+Causes read since:
+
+- ``rtl``: ``u_regs.g_5607`` is a register that Yosys's FSM extraction
+  created when it recoded ``u_regs.link_state`` and ``u_regs.read_class``
+  (the synthesis log names both as FSMs); the proof finds no RTL partner for
+  it. Synthesis now runs without FSM extraction (run 006).
+- ``antenna``: the flow's own ``check_antennas`` on the detailed-routed
+  database (before the ECO) already found 79 nets; the diodes placed at
+  global route judge the guides, not the wires. The flow now repairs
+  antennas on the routed wires (run 006).
+- ``clocks``: the 11 pins hang on ``clknet_8_205_0_clk_regs``, a leaf net
+  of the tree whose five registers spread over 864 um of half-perimeter, on
+  one ``sg13g2_buf_16``.
 
 Own checks
 ----------

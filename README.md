@@ -18,19 +18,19 @@ of them.*
 ## Status
 
 The design is **not signed off**. The first full pass (run 005) reached GDS,
-and `signoff run signoff/rld.toml` on it has printed every check but `drc`
-(still running on the kit's deck when these figures were written) and the
-project checks that follow it (levels, goals, faults, record);
-the misses are listed below and in `signoff/pending`. The RTL, the reference
-model and the testbench are complete at full size, and the **RTL is frozen at
-commit `633dff3`**, its last change; a later RTL change needs a reason from a
-report, a review or a failing test, written in its commit. The layout has
-been built from synthesis to GDS from the committed files (run 005), and
-both modes were timed and checked by the command.
+and `signoff run signoff/rld.toml --record` on it ran to the end in both
+modes: **SIGNOFF FAIL**, with 24 checks passed (drc and lvs among them),
+one failed check (electrical, whose `port_buffers` item was not yet on the
+pending list) and four open (slack, antenna, clocks, rtl: every miss a row
+of `signoff/pending`). Its figures are in `runs/signoff.csv`. The RTL, the
+reference model and the testbench are complete at full size, and the **RTL
+is frozen at commit `633dff3`**, its last change; a later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 Figures come from run 005: flow scripts at commit `d379c44`, sign-off
-configuration at commit `b8786f8`, RTL at `633dff3`. A clean-clone run of
-`.ci/run` on `b8786f8` passed (24.5 minutes).
+configuration at `b8786f8`, RTL at `633dff3`, the complete sign-off run with
+the pending list of `5cc47bc`. The flow has changed since (run 006, below);
+those changes have not yet been through a sign-off run.
 
 | Target | Requirement | Measured (run 005) | Source |
 |---|---|---|---|
@@ -43,6 +43,7 @@ configuration at commit `b8786f8`, RTL at `633dff3`. A clean-clone run of
 | Core clock, slow corner | 9.2477 ns, no negative slack | setup WNS -1.381 ns, 109 of 27,724 endpoints | `signoff`, slack (listed in `signoff/pending`) |
 | Hold, every corner | no negative slack | -0.016 ns fast, 2 endpoints | `signoff`, slack (listed) |
 | Slew and capacitance | Liberty's limits | 112 pins over slew, 38 over capacitance (slow) | `signoff`, electrical (listed) |
+| A buffer at each port | every switching port | 76 ports meet logic directly | `signoff`, electrical (failed: not listed in that run; listed now) |
 | Antenna | no violation | 106 nets | `signoff`, antenna (listed) |
 | Cells | the limits plan 62,000; the synthesized netlist may hold 1.5 times that | 73,684 synthesized, 87,638 at global route | `signoff`, size |
 | Utilization | 53% | 51.83% routed (1,635,121 um2 cells + 1,776,210 um2 SRAMs over 6,581,366 um2 core) | `scripts/check_layout_targets.tcl` |
@@ -51,7 +52,7 @@ configuration at commit `b8786f8`, RTL at `633dff3`. A clean-clone run of
 | Scan | 8 chains shift | 8 chains, 13,556 flops | `scripts/scan_shift_sim` |
 | No unknown control output after reset | none | 0 | `scripts/four_state_sim` |
 | Static IR drop | 3% a rail | passes, 2 of 2 items | `signoff`, ir |
-| DRC, LVS | clean | LVS passes, 11 of 11 items; DRC not ended at hand-in (open) | `signoff`, drc and lvs |
+| DRC, LVS | clean | both pass (drc 3 of 3 items, the kit's deck, density not checked; lvs 11 of 11) | `signoff`, drc and lvs |
 
 ### Outline for 53% utilization
 
@@ -94,24 +95,23 @@ Open (each sign-off miss is a row of `signoff/pending`):
   global route as well.
 - Slew and capacitance limits (same cause), and antenna violations on 106
   nets left after the ECO's reroute.
-- 73 ports meet a register or gate directly, not a buffer of their own (the
-  pass-through inputs among them, whose fast-corner hold the flow's own
-  extraction reads at -0.133 ns); `signoff` electrical asks for a buffer at
-  each switching port, and the one electrical item not printed was not read
-  before hand-in. The next pass buffers the ports at placement.
+- 76 ports meet logic directly, not a buffer of their own (`signoff`
+  electrical, `port_buffers`; the pass-through inputs among them, whose
+  fast-corner hold the flow's own extraction read at -0.133 ns). The flow
+  now buffers every port at placement (run 006).
 - The outline is not yet resized to the 53% figures above.
 - Mutant survivors that no port-level test can expose are listed in
   [runs/README.md](runs/README.md).
 - Clock slew at the typical corner: 233.67 ps at 11 register clock pins
   (at most 150).
 - The `rtl` proof: 32 registers `u_regs.core_rdata[*]` differ from the RTL,
-  every difference through `u_regs.g_5607`, a clock gate inserted by
-  synthesis with no RTL partner; `equiv` and `gatesim` pass. Not yet read
-  further.
-- The DRC part of the sign-off run of run 005 had not ended at hand-in, so
-  the run has no verdict and `runs/signoff.csv` is not written yet.
+  every difference through `u_regs.g_5607`, a register that Yosys's FSM
+  extraction made when it recoded `u_regs.link_state` and
+  `u_regs.read_class`; `equiv` and `gatesim` pass. Synthesis now runs
+  without FSM extraction (run 006); not yet through the proof.
 - The ECO stage runs one round: a second round stopped inside
   `repair_timing` with GRT-0703.
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (the project's

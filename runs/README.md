@@ -5,13 +5,17 @@ One row a run that decided something. Timing is at the slow corner
 fast corner where a clock tree exists. Area is standard-cell area without
 fill. Each run has a record (`.rst`) and a layout picture in this folder.
 
+`signoff.csv` holds the main figures of the last complete sign-off run. It is
+written by `signoff run signoff/rld.toml --record` (run 005 at present) and
+is not edited by hand; later runs are compared with it.
+
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
 |---|---|---|---|---|---|---|---|---|---|---|
 | [001](001_planned_outline_place.rst) | de818ef | placement, planned outline | +0.988 | 0 | -0.545 (ideal clocks, not repaired) | 3,262 (trial global route) | not run | 79,589 | 1.421 | 64.2% |
 | [002](002_trial_outline_place.rst) | 119454e | placement, trial outline | +0.988 | 0 | -0.553 (ideal clocks, not repaired) | not run | not run | 79,634 | 1.422 | 48.6% |
 | [003](003_region_tree_global_route.rst) | d63c557 | global route, trial outline | +0.002 (global-route estimate) | 0 | +0.005 (fast) | 0 | not run | 85,977 | 1.604 | 51.4% |
 | [004](004_detailed_route_extracted.rst) | d63c557 | detailed route, fill, GDS (database lost, no picture) | -4.894 (extracted) | -1,763 | -0.098 (fast, extracted) | 0 | 0 router violations | 85,977 | 1.604 | 51.4% |
-| [005](005_first_full_pass.rst) | d379c44 | GDS and `signoff` in both modes | -1.381 (`signoff`); -2.169 (own extraction) | -60.13 (`signoff`) | -0.016 (fast, `signoff`) | 0 | 0 router violations; `signoff` DRC not ended at hand-in | 87,972 | 1.635 | 51.8% |
+| [005](005_first_full_pass.rst) | d379c44 | GDS and `signoff` in both modes (verdict FAIL: `port_buffers` not listed; other misses open) | -1.381 (`signoff`); -2.169 (own extraction) | -60.13 (`signoff`) | -0.016 (fast, `signoff`) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 87,972 | 1.635 | 51.8% |
 
 ## Mutant survivors that no port-level test exposes
 
