@@ -29,8 +29,14 @@ reason from a report, a review or a failing test, written in its commit.
 
 Figures come from run 005: flow scripts at commit `d379c44`, sign-off
 configuration at `b8786f8`, RTL at `633dff3`, the complete sign-off run with
-the pending list of `5cc47bc`. The flow has changed since (run 006, below);
-those changes have not yet been through a sign-off run.
+the pending list of `5cc47bc`. The flow has changed since: run 006 (flow at
+`f24f712`, [runs/006_second_pass.rst](runs/006_second_pass.rst)) adds port
+buffers, buffering of long clock wires, slew and capacitance repair at
+global route, antenna repair on the routed wires and a hold margin of
+0.08 ns, and synthesizes without FSM extraction. It reached detailed route
+with no antenna violation and no routing violation; it has not been
+through a sign-off run, so the table below is still run 005's. A clean-clone
+run of `.ci/run` on `4d35b15` (the flow of run 006) passed in 22.3 minutes.
 
 | Target | Requirement | Measured (run 005) | Source |
 |---|---|---|---|
@@ -87,28 +93,37 @@ Closed:
   (all pass, run 005).
 
 Open (each sign-off miss is a row of `signoff/pending`):
-- Setup at the slow corner (-1.381 ns) and hold at the fast corner
-  (-0.016 ns). The routed nets in the finger-state file's region run 3 to
-  4.7 times their half-perimeter, where the global route saw room
-  ([runs/005_first_full_pass.rst](runs/005_first_full_pass.rst)); the next
-  pass reserves routing room there and repairs slew and capacitance at
-  global route as well.
-- Slew and capacitance limits (same cause), and antenna violations on 106
-  nets left after the ECO's reroute.
+- Setup at the slow corner (-1.381 ns in run 005's sign-off run). The
+  routed nets in the finger-state file's region run 3 to 4.7 times their
+  half-perimeter, where the global route saw room
+  ([runs/005_first_full_pass.rst](runs/005_first_full_pass.rst)). Run 006
+  does not address this: its global route reads -0.181 ns and its routed
+  database, extracted, -2.430 ns. A trial that padded the finger-state
+  file's cells congested the window SRAMs' channel instead and was dropped
+  ([runs/006_second_pass.rst](runs/006_second_pass.rst)).
+- Hold at the fast corner (-0.016 ns in run 005); run 006 repairs with a
+  0.08 ns margin, not yet signed off.
+- Slew and capacitance limits (112 and 38 pins in run 005). Run 006
+  repairs them at global route as well; its routed database still has 430
+  electrical violations before its ECO (493 in run 005).
+- Antenna violations on 106 nets (run 005). Run 006 repairs antennas on the
+  routed wires: 91 nets after detailed route, none after three rounds.
 - 76 ports meet logic directly, not a buffer of their own (`signoff`
-  electrical, `port_buffers`; the pass-through inputs among them, whose
-  fast-corner hold the flow's own extraction read at -0.133 ns). The flow
-  now buffers every port at placement (run 006).
-- The outline is not yet resized to the 53% figures above.
-- Mutant survivors that no port-level test can expose are listed in
-  [runs/README.md](runs/README.md).
+  electrical, `port_buffers`, run 005). Run 006 buffers every port at
+  placement (460 buffers).
 - Clock slew at the typical corner: 233.67 ps at 11 register clock pins
-  (at most 150).
+  (at most 150, run 005). Run 006 buffers clock wires over 600 um.
 - The `rtl` proof: 32 registers `u_regs.core_rdata[*]` differ from the RTL,
   every difference through `u_regs.g_5607`, a register that Yosys's FSM
   extraction made when it recoded `u_regs.link_state` and
-  `u_regs.read_class`; `equiv` and `gatesim` pass. Synthesis now runs
-  without FSM extraction (run 006); not yet through the proof.
+  `u_regs.read_class`; `equiv` and `gatesim` pass. Run 006 synthesizes
+  without FSM extraction; not yet through the proof.
+- The core_clk spread at global route grew from 0.637 ns (run 005) to
+  1.221 ns in run 006, between the decoder's gated subtrees and the
+  registers south of the window SRAMs; not yet mended.
+- The outline is not yet resized to the 53% figures above.
+- Mutant survivors that no port-level test can expose are listed in
+  [runs/README.md](runs/README.md).
 - The ECO stage runs one round: a second round stopped inside
   `repair_timing` with GRT-0703.
 
@@ -127,7 +142,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | Synthesis, floorplan, scan, power grid and placement under `build/rld/` |
 | `make check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make gds` | Clock tree, global and detailed route, ECO on the routed database, fill and GDS (about 3 h 10 min with 8 threads in run 005) |
+| `make gds` | Clock tree, global and detailed route, ECO on the routed database, fill and GDS (about 3 h 10 min with 8 threads in run 005; the detailed-route stage alone took 2 h 37 min in run 006 with its antenna rounds) |
 | `make eco` | The ECO stage alone, on the detailed-routed database |
 | `make signoff` | Rebuilds to GDS, runs `signoff run signoff/rld.toml` and the own checks |
 | `make route-image` | Picture of the final layout (run at the THREADS of the build, since the thread count is part of every stage's stamp) |
