@@ -132,7 +132,11 @@ global route read -0.181 ns, so the gap between global route and extraction
 stays about 2.2 ns: the repairs of this pass do not touch its cause, the
 detours in the finger-state file's region (run 005), which stays open.
 
-Detailed route, ECO and final
------------------------------
+ECO, final and sign-off
+-----------------------
 
-(In progress when this record was written; see below.)
+The ECO stage was running when this record was written. Its first round
+read the figures above, then ``repair_design`` inserted 149 buffers in 211
+nets, ``repair_timing`` 26 buffers and 102 resizes for setup and 120 hold
+buffers, and 944 nets went to the router again. The final stage, the GDS
+and a sign-off run of this pass have not been run.
