@@ -138,5 +138,9 @@ ECO, final and sign-off
 The ECO stage was running when this record was written. Its first round
 read the figures above, then ``repair_design`` inserted 149 buffers in 211
 nets, ``repair_timing`` 26 buffers and 102 resizes for setup and 120 hold
-buffers, and 944 nets went to the router again. The final stage, the GDS
-and a sign-off run of this pass have not been run.
+buffers, and 944 nets went to the router again. The router brought them to
+no violation; ``check_antennas`` on the rerouted wires then found 48 nets
+over the rule, and the first of the stage's antenna rounds was running when
+the session ended, so the ECO stage has no result and wrote no database.
+The final stage, the GDS and a sign-off run of this pass have not been run;
+the figures of this pass are the flow's own, not sign-off's.

@@ -16,7 +16,7 @@ is not edited by hand; later runs are compared with it.
 | [003](003_region_tree_global_route.rst) | d63c557 | global route, trial outline | +0.002 (global-route estimate) | 0 | +0.005 (fast) | 0 | not run | 85,977 | 1.604 | 51.4% |
 | [004](004_detailed_route_extracted.rst) | d63c557 | detailed route, fill, GDS (database lost, no picture) | -4.894 (extracted) | -1,763 | -0.098 (fast, extracted) | 0 | 0 router violations | 85,977 | 1.604 | 51.4% |
 | [005](005_first_full_pass.rst) | d379c44 | GDS and `signoff` in both modes (verdict FAIL: `port_buffers` not listed; other misses open) | -1.381 (`signoff`); -2.169 (own extraction) | -60.13 (`signoff`) | -0.016 (fast, `signoff`) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 87,972 | 1.635 | 51.8% |
-| [006](006_second_pass.rst) | f24f712 | detailed route (ECO running at hand-in) | -0.181 (global-route estimate); -2.430 (own extraction, before the ECO) | -2.566 (global route) | +0.020 (fast, global route); -0.148 (fast, extracted) | 0 | 0 router violations, 0 antenna nets | 88,611 (global route) | 1.641 | 51.9% |
+| [006](006_second_pass.rst) | f24f712 | detailed route (ECO stopped in its antenna rounds at hand-in) | -0.181 (global-route estimate); -2.430 (own extraction, before the ECO) | -2.566 (global route) | +0.020 (fast, global route); -0.148 (fast, extracted) | 0 | 0 router violations, 0 antenna nets | 88,611 (global route) | 1.641 | 51.9% |
 
 ## Mutant survivors that no port-level test exposes
 
