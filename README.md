@@ -34,8 +34,9 @@ the pending list of `5cc47bc`. The flow has changed since: run 006 (flow at
 buffers, buffering of long clock wires, slew and capacitance repair at
 global route, antenna repair on the routed wires and a hold margin of
 0.08 ns, and synthesizes without FSM extraction. It reached detailed route
-with no antenna violation and no routing violation; it has not been
-through a sign-off run, so the table below is still run 005's. A clean-clone
+with no antenna violation and no routing violation, and its ECO stage was
+stopped in its antenna rounds at hand-in; it has not been through a
+sign-off run, so the table below is still run 005's. A clean-clone
 run of `.ci/run` on `4d35b15` (the flow of run 006) passed in 22.3 minutes.
 
 | Target | Requirement | Measured (run 005) | Source |
@@ -107,7 +108,9 @@ Open (each sign-off miss is a row of `signoff/pending`):
   repairs them at global route as well; its routed database still has 430
   electrical violations before its ECO (493 in run 005).
 - Antenna violations on 106 nets (run 005). Run 006 repairs antennas on the
-  routed wires: 91 nets after detailed route, none after three rounds.
+  routed wires: 91 nets after detailed route, none after three rounds; the
+  ECO's reroute of 944 nets then left 48, and its antenna rounds had not
+  ended at hand-in (each round of routing takes 7 to 30 minutes).
 - 76 ports meet logic directly, not a buffer of their own (`signoff`
   electrical, `port_buffers`, run 005). Run 006 buffers every port at
   placement (460 buffers).
