@@ -34,6 +34,93 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$s
 
 set block [ord::get_db_block]
 
+# Clock slew at register clock pins. Sign-off limits it to 150 ps at the
+# typical corner, which the flow does not load; in run 011's sign-off run the
+# slow corner's clock-pin slews were 1.21 to 1.28 times the typical ones, so
+# 150 ps at the slow corner keeps about a fifth in hand. Run 011 missed at one
+# pin (241.74 ps typical, 292.91 ps slow): a register hung directly on a
+# 400 um branch net of the tree, which the resizer does not repair because
+# clock nets are not its to buffer.
+set eco_clock_sink_max_slew 0.150
+set eco_clock_buffer        sg13g2_buf_8
+
+# Register clock pins over that slew, SRAM clock pins apart (their lead
+# is set at the tree and they are reported, not rebuffered), by net
+proc clock_sink_slew_misses {} {
+    global eco_clock_sink_max_slew
+    set misses {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            flow_fail "no slew at clock pin [get_full_name $pin]: '$slew'"
+        }
+        if {$slew <= $eco_clock_sink_max_slew} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set macro [[[$iterm getInst] getMaster] isBlock]
+        dict lappend misses [list [[$iterm getNet] getName] $macro] [list $iterm $slew $pin]
+    }
+    return $misses
+}
+
+proc print_clock_sink_slews {stage} {
+    global eco_clock_sink_max_slew
+    set count 0
+    dict for {key pins} [clock_sink_slew_misses] {
+        lassign $key net macro
+        foreach entry $pins {
+            lassign $entry iterm slew
+            incr count
+            puts [format "%s: clock pin %s on %s at %.3f ns%s" $stage \
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $net $slew \
+                [expr {$macro ? " (SRAM, not rebuffered)" : ""}]]
+        }
+    }
+    puts [format "%s: %d clock pins over %.3f ns at the slow corner" $stage $count $eco_clock_sink_max_slew]
+    return $count
+}
+
+# Each net's register clock pins over the limit get a clock buffer of their
+# own, placed at their centroid, so that the long branch wire ends on the
+# buffer's input. The repairs of setup and hold that follow see the later
+# clock at those registers.
+proc buffer_clock_sinks {} {
+    global eco_clock_buffer eco_round
+    set block [ord::get_db_block]
+    set made 0
+    dict for {key pins} [clock_sink_slew_misses] {
+        lassign $key net_name macro
+        if {$macro} continue
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $pins {
+            set iterm [lindex $entry 0]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend loads [lindex $entry 2]
+        }
+        set count [llength $loads]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $loads \
+            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+            -buffer_name eco${eco_round}_clock_sink_buf$made -net_name eco${eco_round}_clock_sink_net$made
+        # insert_buffer appends a number to the names given, so the buffer
+        # is found as the new driver of the first pin
+        set first [lindex [lindex $pins 0] 0]
+        set new_net [$first getNet]
+        set driver [$new_net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $eco_clock_buffer
+            || [$new_net getName] eq $net_name} {
+            flow_fail "insert_buffer put no $eco_clock_buffer ahead of the clock pins of $net_name"
+        }
+        $new_net setSigType CLOCK
+        puts "eco: [[$driver getInst] getName] drives $count clock pins of $net_name on [$new_net getName]"
+        incr made
+    }
+    return $made
+}
+
 proc eco_misses {} {
     global eco_hold_margin eco_setup_margin
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -42,7 +129,8 @@ proc eco_misses {} {
     # CheckFanouts), so fanout is left to repair_design
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: electrical violations $electrical"
-    return [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0}]
+    set clock_pins [print_clock_sink_slews eco]
+    return [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 || $clock_pins > 0}]
 }
 
 # The extraction last read, by its tag; each corner's scaled copy is read
@@ -126,6 +214,7 @@ while {[eco_misses] && $round < $eco_max_rounds} {
     read_corner_spefs $spef_tag
     print_corner_slacks eco-reread
     repair_design
+    buffer_clock_sinks
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
