@@ -117,8 +117,8 @@ Fast           +3.229            +0.072
 
 The slack and capacitance items fail only because their pending rows no
 longer have a miss under them, so those rows were removed. The flow's own
-timing read -0.084 ns where sign-off reads +0.078 ns; that difference was
-not traced. The slew misses are the H-ARQ SRAMs' data inputs, and the
+timing read -0.084 ns where sign-off reads +0.078 ns (see Flow and sign-off
+timing). The slew misses are the H-ARQ SRAMs' data inputs, and the
 clock-slew miss is again a window SRAM's read-data register. That register
 (``u_window1.rd_data[20]``, resized to ``sdfrbpq_2``) hangs directly on a
 branch net of the register tree, ``clknet_8_184_0_clk_regs``, whose
@@ -153,3 +153,89 @@ and a register spread of core_clk of 0.861 ns at the slow corner (0.446 ns
 fast). The scan shift simulation passes on the final netlist. The
 four-state simulation, which reads the RTL, passed on the head's RTL
 (``b125f81``'s file), not on this pass's.
+
+Flow and sign-off timing
+------------------------
+
+The setup gap comes from the standard-cell Liberty views. The flow reads
+the views of the PDK (revision 0.1.4), in which most input pins carry a
+capacitance range around their nominal value, and OpenSTA loads a late
+path with the upper bound and an early path with the lower one. At the
+slow corner the upper bound is a median 8.9% above nominal and the lower
+bound 9.3% below it. Sign-off reads the copy in the IHP SG13G2 platform of
+OpenROAD-flow-scripts (revision 0.1.3), whose 412 ranges each hold the
+nominal value alone. Launch clock and data therefore see more pin load in
+the flow, and the capture clock less. The extraction, derates, uncertainty,
+case analysis and slow-corner SRAM views are the same in both, and the
+constraints differ only in the reference register of the port budgets
+(see below).
+
+The flow's figure was reproduced by an OpenROAD run on 3 threads that opens
+run 011's ECO database as the ECO does (both corners, propagated clocks,
+each corner's scaled SPEF of the round). It read -0.084 ns setup and
++0.280 ns hold at the slow corner, and +3.122 ns and +0.060 ns at the fast
+one. The final database with the final stage's extraction read the same
+figures, so the fill cells change nothing, and that slow SPEF equals the
+sign-off extraction apart from its date line. With the platform's slow view
+in place of the PDK view, the slow corner read +0.078 ns setup and +0.331 ns
+hold, as sign-off does. The PDK view with every capacitance range set to its
+nominal value also gave +0.078 ns and +0.331 ns, so the ranges account for
+the whole difference and the delay tables that changed between the two
+revisions do not show on these paths.
+
+Both runs put the worst endpoint at
+``u_finger_rf.g_read[0].data_q[11]``, launched from ``u_lane0.s2_ctx[4]``.
+Its two full paths (``report_checks -format full_clock_expanded``, with
+slew and capacitance) were compared stage by stage. In the flow, every net
+of the launch clock and data path carries 0.14 to 4.51 fF more, and every
+net of the capture clock 1.23 to 7.09 fF less. The clock input net, for
+example, reads 29.0 fF late and 26.7 fF early against 28.0 fF at sign-off.
+The terms of that path compare as follows (ns, slow corner).
+
+==========================  ========  ========  ============
+Term                        Sign-off  Flow      Slack effect
+==========================  ========  ========  ============
+Launch clock latency         4.0855    4.1188   -0.0333
+Data path, CLK to D          8.3103    8.4376   -0.1273
+Capture clock latency        3.6534    3.6150   -0.0384
+Reconvergence credit         0.2189    0.2571   +0.0382
+Library setup time           0.3659    0.3673   -0.0014
+Slack                       +0.0783   -0.0839   -0.1622
+==========================  ========  ========  ============
+
+Clock uncertainty (0.28 ns), the derates (0.95 early and 1.05 late, on cells
+and nets) and the zero source latency are equal in both. The path has no
+input or output delay. The larger reconvergence credit cancels the extra
+spread on the common trunk of the tree, so the loss lies in the data path
+and in the two branches below the trunk.
+
+The difference is not uniform. Over the 41,387 setup and recovery endpoints
+of the slow corner, the flow reads from 0.354 ns below sign-off to 0.104 ns
+above it, with a median of 0.061 ns below. Register paths lose a median of
+0.020 ns and the recovery checks on the reset tree 0.076 ns. The 16
+endpoints under +0.5 ns at sign-off lose 0.100 to 0.196 ns, because long
+chains of small buffers on long nets, such as the read decode above, gather
+the most pin load.
+
+A smaller difference lies in the port budgets. The flow reads its
+constraints before any parasitics, so ``at_mean_arrival`` picks its
+reference register from latencies without wire load. On run 011 it picked
+``u_decoder.g_bins[3].rri_bin[62]``, which arrives at 3.929 ns once the
+extraction is read, 0.096 ns after the mean of 3.833 ns. Sign-off reads its
+SPEF first and picked ``u_decoder.held_rri[20]`` at 3.835 ns. In the flow
+the 607 port paths therefore read about 0.10 ns tighter at the inputs and
+about 0.10 ns looser at the outputs. The worst slack does not move today,
+since sign-off's worst output reads +2.676 ns and its worst input path
++0.791 ns. With both corners' platform views and the constraints read after
+the SPEF, the flow read +0.078 ns and +0.331 ns at the slow corner and
++3.230 ns and +0.072 ns at the fast one (sign-off +3.229 ns and +0.072 ns),
+and every setup and recovery endpoint of the slow corner came within 0.8 ps
+of sign-off.
+
+No flow script was changed, and which Liberty revision the flow and
+sign-off should share is still open. The typical corner and the scan shift
+mode were not compared, and hold was compared by worst slack only, not
+endpoint by endpoint. A run with the slow corner alone picked the same
+reference registers as sign-off, but its endpoint listing failed because it
+named a corner that a single-corner run does not define, so only its WNS
+(+0.078 ns) was read.
