@@ -30,6 +30,7 @@ CTS_DB        := $(BUILD)/cts/$(TOP).odb
 GRT_DB        := $(BUILD)/grt/$(TOP).odb
 DRT_DB        := $(BUILD)/drt/$(TOP).odb
 ECO_DB        := $(BUILD)/eco/$(TOP).odb
+PINS_DB       := $(BUILD)/pins/$(TOP).odb
 FINAL_DB      := $(BUILD)/final/$(TOP).odb
 FINAL_GDS     := $(BUILD)/final/$(TOP).gds
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -64,6 +65,7 @@ drt_inputs       := $(SDC_FILE) flow/drt.tcl flow/antenna.tcl flow/routing.tcl $
 eco_inputs       := $(SDC_FILE) flow/eco.tcl flow/antenna.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
 ECO_ROUNDS       ?= 3
 eco_settings     := ECO_ROUNDS=$(ECO_ROUNDS)
+pins_inputs      := $(SDC_FILE) flow/pins.tcl flow/antenna.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
 final_inputs     := $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
 gds_inputs       := flow/stream_gds.py
 views_inputs     := constraints/rld_func.sdc constraints/rld_shift.sdc flow/views.tcl \
@@ -82,7 +84,7 @@ FORCE:
 .PRECIOUS: $(BUILD)/%/inputs.sha256
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place cts grt drt eco final gds views check image \
+.PHONY: all synth floorplan scan pdn place cts grt drt eco pins final gds views check image \
 	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test FORCE
 
 all: gds
@@ -99,6 +101,7 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 drt: $(DRT_DB)
 eco: $(ECO_DB)
+pins: $(PINS_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -148,8 +151,13 @@ $(ECO_DB): $(DRT_DB) $(call stamp,eco)
 	cp $$input $@; \
 	echo "eco took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/eco.log
 
-$(FINAL_DB): $(ECO_DB) $(call stamp,final)
-	$(call run_openroad,finish,$(ECO_DB),final)
+# SRAM inputs that the ECO left over their slew limit get a buffer beside
+# the pin
+$(PINS_DB): $(ECO_DB) $(call stamp,pins)
+	$(call run_openroad,pins,$(ECO_DB))
+
+$(FINAL_DB): $(PINS_DB) $(call stamp,final)
+	$(call run_openroad,finish,$(PINS_DB),final)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts merged
 $(FINAL_GDS): $(FINAL_DB) $(call stamp,gds)
