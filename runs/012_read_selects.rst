@@ -106,7 +106,50 @@ settings)::
 
 Setup and hold are met in the flow's own timing, which read run 011 0.16 ns
 worse than sign-off. The 140 electrical violations count the flow's 1.0 ns
-slew limit as well as Liberty's, so the second round started; it was still
-running when this record was written, and the pass has no final database
-or sign-off run yet. The register spread of 1.015 ns at the slow corner is
-wider than run 011's 0.821 ns.
+slew limit as well as Liberty's, so a second round followed.
+
+ECO rounds and final database
+-----------------------------
+
+The ECO stage was run again from the routed database with commit
+``959a0bf``, which adds a repair of register clock pins over 150 ps of
+slew at the slow corner (run 011's sign-off run had missed the typical
+corner's clock slew limit at one register hung on a 400 um branch net). On
+run 011's database the new step found that register at 0.297 ns (sign-off
+read 0.293 ns) and one more at 0.173 ns, buffered both, and then read no
+pin over the limit. On run 012 it found no clock pin over 150 ps in any
+round, so the first round repeated the earlier one exactly. The rounds
+read as follows (flow's own timing, slow corner setup, fast corner hold).
+
+=====  ===============  ==========  ==========  ==========  ============
+Round  Repairs          Nets        Setup (ns)  Hold (ns)   Electrical
+                        rerouted                            violations
+=====  ===============  ==========  ==========  ==========  ============
+Start                                -0.090      -0.065      788
+1      130 resized,     845          +0.158      +0.079      140
+       107 buffers,
+       98 hold buffers
+2      16 resized,      74           +0.159      +0.081      36
+       9 buffers,
+       2 hold buffers
+3      1 resized,       2            +0.159      +0.081      36
+       1 buffer
+=====  ===============  ==========  ==========  ==========  ============
+
+The ECO took 6,217 s with 8 threads and the final stage 204 s. The 36
+violations left are mostly against the flow's own 1.0 ns limit (scan enable
+nets of the clock gates at up to 1.26 ns, which repair_design does not
+touch under the scan-enable case analysis), and 8 are SRAM inputs over
+their Liberty limit of 0.5952 ns. repair_design judged the nets that it
+had buffered with placement estimates, so their rerouted wires came back
+over the limit and the third round found almost nothing to repair.
+
+A trial third round with ``repair_design -slew_margin 20`` on the second
+round's database found 608 slew violations, inserted 150 buffers and
+rerouted 1,552 nets. It was stopped in its antenna repair, before its
+extraction, so its result is not known.
+
+The picture below is the final database.
+
+.. image:: 012_read_selects_routed.png
+   :width: 450
