@@ -19,9 +19,9 @@ decoder on request. The picocell modem carries six of these blocks, two a
 sector.
 
 The block is one flat hard macro in IHP SG13G2. Its core clock runs at
-108.1344 MHz, which is 88 cycles a chip. It holds eight kit SRAMs and about
-52,400 standard cells by the first synthesis (section 14). Results are
-bit-exact against the reference model.
+108.1344 MHz, which is 88 cycles a chip. It holds eight kit SRAMs and
+86,709 standard cells in the routed layout of run 012 (section 14). Results
+are bit-exact against the reference model.
 Ports, registers and the ring protocol are specified in the Reverse-Link
 Demodulator Interface.
 
@@ -726,9 +726,9 @@ The figures below come from the kit's Liberty views. The 1024x64 access is
 the ``A_DOUT`` table of RM_IHPSG13_1P_1024x64_c2_bm_bist at the slow corner
 (1.08 V, 125 C), and the window access is the ``A_DOUT`` table of
 RM_IHPSG13_2P_256x32_c2_bm_bist at the same corner. The access ranges are
-taken at a clock slew of 8 ps over the loads of the table (0.8 to 64 fF). All
-figures in this section and in section 11.2 are estimates until the first
-routed layout confirms them.
+taken at a clock slew of 8 ps over the loads of the table (0.8 to 64 fF). The
+margins that the routed layout of run 012 leaves on these paths are given in
+section 11.2.
 
 =============================  ==============  ====================================
 Path (slow corner)             Access (ns)     Left for wire and capture setup (ns)
@@ -781,8 +781,47 @@ clock slew, data slews up to 0.19 ns), and the launching flop needs up to
 0.46 ns with derate. A path into an SRAM control input so keeps
 ``9.2477 - 0.28 - 1.0 - 0.61 - 0.46 = 6.90 ns`` for logic and wire, above the
 6 ns per stage that the RTL is designed to. The window SRAMs take the same
-early arrival. Hold is checked at both corners in the first full pass, and the
-value is set again if the tree cannot give it.
+early arrival.
+
+The tree of run 012 gives the lead below. It was measured by
+``scripts/integration_figures.tcl`` (commit ``0d80680``, ``CORNER=slow`` and
+``CORNER=fast``) on the final database with the final extraction of each
+corner, as the register mean less the arrival at the ten SRAM clock pins,
+both with the late derate.
+
+========  ==================  ==============  ==============  ===========
+Corner    Register mean (ns)  SRAM pins (ns)  Lead (ns)       Needed (ns)
+========  ==================  ==============  ==============  ===========
+Slow      4.119               2.543 to 3.087  1.032 to 1.576  0.84
+Fast      1.844               1.187 to 1.376  0.468 to 0.657  0.35
+========  ==================  ==============  ==============  ===========
+
+The smallest lead exceeds the need by 0.19 ns at the slow corner and 0.12 ns
+at the fast corner. The largest runs 0.58 ns over the planned 1.0 ns, and the
+paths into the control inputs pay for it. The worst slacks at the SRAM pins
+are listed below, printed by ``scripts/plan_figures.tcl`` (commit
+``7fc58bd``) on the same database. The read rows time the path from the
+clock through ``A_DOUT`` to the capture flop.
+
+=========================================  =====  ==========  =========  =========
+Pins                                       Count  Setup slow  Hold slow  Hold fast
+                                                  (ns)        (ns)       (ns)
+=========================================  =====  ==========  =========  =========
+1024x64 ``A_DIN``                          384    4.940       0.877      0.341
+1024x64 ``A_ADDR``                         60     1.038       1.629      0.581
+1024x64 ``A_MEN``, ``A_WEN``, ``A_REN``    18     0.237       2.515      0.971
+1024x64 read                               384    2.280       5.179      1.789
+256x32 ``B_DIN``                           64     6.576       0.578      0.219
+256x32 ``B_ADDR``, ``B_MEN``, ``B_WEN``    20     5.429       0.902      0.327
+256x32 ``A_ADDR``, ``A_MEN``, ``A_REN``    20     5.017       0.693      0.247
+256x32 read                                64     4.022       3.763      1.181
+=========================================  =====  ==========  =========  =========
+
+Hold is met at every SRAM input at both corners. The 1024x64 read keeps
+2.280 ns of slack after wire and capture setup, where the table of section
+11.1 leaves 2.19 ns for both with a 1.0 ns lead. The tightest setup is on a write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of
+``u_harq3``, 0.237 ns), the block's second worst endpoint in the final
+stage's report, after the combiner's sum at 0.159 ns.
 
 12 Clocks and Resets
 ====================
@@ -810,6 +849,27 @@ each pass a two-flop synchronizer, and address and write data are held stable
 while the request is high. Read data is held stable while the acknowledge is
 high. The ring node sees the core reset through a two-flop
 synchronizer.
+
+The clock trees of run 012 are listed below. The core tree has 3,743 buffers
+and the ring tree 43, clock gates aside. The figures are the arrivals of the
+rising edge at every register clock pin with the late derate, measured by
+``scripts/check_layout_targets.tcl`` (commit ``0d80680``,
+``TARGET_STAGE=routed``) on the final database with the final extraction of
+each corner. The spread is the latest arrival less the earliest.
+
+============  ======  =========  ========  =========  ========  ===========
+Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
+============  ======  =========  ========  =========  ========  ===========
+``core_clk``  Slow    13,648     3.592     4.119      4.660     1.068
+``core_clk``  Fast    13,648     1.616     1.844      2.074     0.458
+``ring_clk``  Slow    158        0.615     0.621      0.627     0.012
+``ring_clk``  Fast    158        0.253     0.260      0.266     0.013
+============  ======  =========  ========  =========  ========  ===========
+
+The port budgets count from the mean arrival (section 15.5), and the SRAM
+clock pins arrive early on purpose (section 11.2). The slow and fast
+insertion delays of ``core_clk`` differ by a factor of 2.2, so a chip tree
+that balances the block against its neighbours must do so at both corners.
 
 12.2 Reset of each domain
 -------------------------
@@ -909,23 +969,38 @@ cells. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip miss
 the 96 that the throughput needs. The taps of 48 contexts, 144 a chip, would
 still fit within the 176 slots.
 
-The size figures measured so far are listed below.
+The first synthesis at 32 contexts, a generic Yosys mapping to kit cells at
+the slow corner without scan flops or buffering, gave about 52,400 cells
+(1.08 mm2). That exceeds 31,000 cells already at 32 contexts, so CONTEXTS
+stays 32 and the planned size is corrected. The weighting unit, the
+scheduler, the finger-state file and the decoder take more than half of the
+cells (section 1.1).
 
-===============================================  ============  ==============  ==================================
-Run                                              Cells         Cell area       Contents
-===============================================  ============  ==============  ==================================
-First synthesis, 32 contexts (Yosys, generic     about 52,400  1.08 mm2        No scan flops, no buffering
-mapping to kit cells, slow corner)
-First placement run, 32 contexts                 79,626        1.421 mm2       Scan flops and buffering, 64.2% of
-                                                                               the planned 4.98 mm2 core with the
-                                                                               macros
-===============================================  ============  ==============  ==================================
+The size of the final design is that of run 012, given below by stage. Run
+012 was built by the flow and RTL of commit ``1e2c5a9``, and its ECO ran three
+rounds with the flow of ``959a0bf``. The counts are those of the flow's stage
+reports. The final row leaves out fill and decap cells, as the utilization
+does (section 15.1), and was printed by ``scripts/check_layout_targets.tcl``
+(commit ``0d80680``) and ``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on
+run 012's final database.
 
-The first synthesis exceeds 31,000 cells already at 32 contexts, so CONTEXTS
-stays 32 and the planned size is corrected to about 52,400 cells before scan
-insertion. The weighting unit, the scheduler, the finger-state file and the
-decoder take more than half of the cells (section 1.1). The outline is derived
-again from the placed figures in section 15.1.
+===========================================  =======  ================
+Stage of run 012                             Cells    Cell area (um2)
+===========================================  =======  ================
+Synthesis, flow netlist                      71,415   1,182,456
+Floorplan, synthesis buffers removed         67,597   1,145,886
+Scan flops inserted                          67,597   1,346,283
+Placed and repaired                          80,172   1,456,747
+Clock trees built and repaired               85,233   1,636,482
+Global route, repaired                       86,333   1,646,693
+Final, after three ECO rounds                86,709   1,651,251
+===========================================  =======  ================
+
+The synthesis row leaves out the eight SRAMs, which the runs table counts
+with the cells (71,423). The clock trees and the repairs after placement add
+13.4% to the placed cell area, against the 15 to 20% that the outline allowed
+for. The three ECO rounds add 376 cells and 4,558 um2 to the global-route
+netlist.
 
 15 Floorplan
 ============
@@ -934,58 +1009,40 @@ again from the placed figures in section 15.1.
 ------------
 
 The outline is a 1.6:1 rectangle with its long side north-south, so that the
-128-bit bus crosses the short way. Utilization is counted as standard cells and
-macros over the core, and the target is 53%. The outline for 53% is set from
-the routed cell area of the first full pass and frozen with the RTL, because
-the clock tree and repair add 15 to 20% to the placed cell area, and an
-outline sized from the placed area would end above 53%.
+128-bit bus crosses the short way. Utilization is counted as standard cells
+and macros over the core, fill and decap cells aside, and the target is 53%.
+The clock trees and repair grow the placed cell area (section 14), so the
+outline was set from the routed cell area of the first full pass and frozen
+with the RTL. Runs 002 to 006 used a trial outline, a core of
+2,019.84 x 3,258.36 um sized from the placed area plus 20%.
 
-The first placement ran on the planned outline, a core of
-1,757.76 x 2,835.00 um (4.98 mm2) inside a die of 1,798.08 x 2,872.80 um,
-whose margins are whole sites and rows. That outline was sized for the planned
-31,000 cells, and the first placement run filled it to 64.2% (section 14).
+The first full pass (run 005) routed 1,635,121 um2 of standard cells with the
+1,776,210 um2 of the SRAMs. The frozen outline holds that area at 53% in
+whole sites (0.48 um) and rows (3.78 um), with margins of 20.16 um east and
+west and 18.90 um north and south. The locked limits hold the die area
+between 6,642,000 and 6,655,000 um2.
 
-Until the routed area is known, the outline is estimated from the placed cell
-area of 1.421 mm2 plus 15 to 20% for the tree and repair. The core is
-``(1.776 + cells) / 0.53``, with the macros at 1.776 mm2, and the die adds the
-same margins of about 20 um a side. The estimates are given below.
+The frozen outline and run 012's use of it are compared below. Run 012's
+figures were printed by ``scripts/check_layout_targets.tcl`` (commit
+``0d80680``, ``TARGET_STAGE=routed``) on its final database. The last column
+is the outline that the same script derives for 53% from run 012's cell area.
 
-=========================================  ===================  ===================
-Quantity (estimate)                        Tree and repair 15%  Tree and repair 20%
-=========================================  ===================  ===================
-Cell area after tree and repair (mm2)      1.634                1.705
-Core area (mm2)                            6.43                 6.57
-Core width x height (um)                   1,997 x 3,222        2,018 x 3,255
-Die width x height (um)                    2,037 x 3,260        2,058 x 3,293
-Die area (mm2)                             6.64                 6.78
-=========================================  ===================  ===================
+========================  =====================  =====================  =====================
+Quantity                  Frozen outline,        Frozen outline,        53% outline,
+                          run 005 area           run 012 final          run 012 area
+========================  =====================  =====================  =====================
+Core (um)                 1,997.76 x 3,224.34    1,997.76 x 3,224.34    2,002.56 x 3,231.90
+Die (um)                  2,038.08 x 3,262.14    2,038.08 x 3,262.14    2,042.88 x 3,269.70
+Die area (um2)            6,648,502              6,648,502              6,679,605
+Die height over width     1.6006                 1.6006                 1.6005
+Standard cells (um2)      1,635,121              1,651,251              1,651,251
+Utilization               52.96%                 53.21%                 52.96%
+========================  =====================  =====================  =====================
 
-The trial outline of the flow takes the upper estimate, rounded to whole sites
-(0.48 um) and rows (3.78 um): a core of 2,019.84 x 3,258.36 um (6.58 mm2,
-4,208 sites by 862 rows) inside a die of 2,060.16 x 3,296.16 um (6.79 mm2,
-ratio 1.600). It stays in force until the outline is frozen from the routed
-cell area of the first full pass.
-
-The first full pass (run 005) routed 1,635,121 um2 of standard cells, fill
-aside, with the 1,776,210 um2 of SRAMs: 51.83% of the trial core. The outline
-for 53%, as a 1.6:1 rectangle with its long side north-south, in whole sites
-and rows and with the trial outline's margins, is frozen with the RTL:
-
-=========================================  ===================  ===================
-Quantity (routed, first full pass)         Core                 Die
-=========================================  ===================  ===================
-Width (um)                                 1,997.76             2,038.08
-Height (um)                                3,224.34             3,262.14
-Area (um2)                                 6,441,457            6,648,502
-=========================================  ===================  ===================
-
-The die's ratio is 1.6006 and the utilization 52.96%. The flow moves to this
-outline in the pass after the first.
-
-The geometry in sections 15.2 to 15.5 is given for the planned outline where
-it names a size. The H-ARQ strip stays flush with the east and north core
-edges in the larger outline, so the south band and the free column of section
-15.4 grow with it.
+Run 012 misses the 53% target by 0.21 points, which is 13,489 um2 of cells,
+and the layout-target script reports it as a miss. The outline for 53% would
+need a die of 6,679,605 um2, outside the die-area goal of the locked limits,
+so the outline stays as frozen and the miss remains open.
 
 15.2 H-ARQ strip
 ----------------
@@ -998,79 +1055,214 @@ pins on Metal2), so they are stacked as three pairs whose pin edges face an
 
 ``784.48 x (3 x (2 x 336.46 + 80) + 2 x 20) = 784.48 x 2,298.76 um``.
 
-An 80 um channel holds 21 rows. Each channel carries the flops of two SRAMs,
-about 280 (64 capture, 64 write data, 10 address and 3 control a macro). With
-tie cells, clock gates and buffers they take about 22,000 um2 (estimate), which
-is about 35% of the channel's 62,800 um2. The rest is left for the routes of
-700 pins. The 20 um gaps are blocked for placement and carry straps and routes
-only. The H-ARQ datapath runs along the west side of the strip.
+In run 012 the strip spans x = 1,233.44 to 2,017.92 um and y = 944.48 to
+3,243.24 um. An 80 um channel holds 21 rows and carries the wrappers of its
+two SRAMs (70 cells each, the 64 read capture flops among them), with the
+buffers of the routes to 700 pins. Placement is held to 30% density in the
+channels, and the plan estimated about 22,000 um2 of cells, 35% of the
+62,758 um2. The channels of run 012 hold the cells below, counted by cell
+centre by ``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final
+database.
+
+=========  ========================  =====  ===============  =======
+Channel    SRAMs                     Cells  Cell area (um2)  Density
+=========  ========================  =====  ===============  =======
+0-1        ``u_harq0``, ``u_harq1``  989    17,338           27.6%
+2-3        ``u_harq2``, ``u_harq3``  1,015  19,258           30.7%
+4-5        ``u_harq4``, ``u_harq5``  998    18,318           29.2%
+=========  ========================  =====  ===============  =======
+
+The 20 um gaps are blocked for placement and carry straps and routes only.
+The H-ARQ datapath is placed in a region 250 um wide along the strip's west
+side, 30 um outside the macros' 10 um halo (x = 943.44 to 1,193.44 um). The
+middle 80% of the combiner's cells lie between x = 987 and 1,174 um in run
+012.
 
 15.3 South band
 ---------------
 
-The strip ends ``2,835 - 2,299 = 536 um`` above the south core edge, which
-leaves a macro-free band across the whole width (about 920 to 960 um at the
-estimated outline). The 128-bit bus crosses in that band, because Metal1 to
-Metal4 are blocked over the SRAMs and no repeater can be placed there. The east pass-through stage sits at the east
-pins and the west stage at the west pins, with repeaters on rows between them.
-The 129 wires need about 55 um of one horizontal layer at a pitch of 0.42 um.
-The soft-symbol output queue sits in the band at the south-east corner, and
-the ring node and registers in its west half.
+The strip ends ``944.48 - 18.90 = 925.58 um`` above the south core edge, which
+leaves a macro-free band of 1.85 mm2 across the whole width. The 128-bit bus
+crosses in that band, because Metal1 to Metal4 are blocked over the SRAMs and
+no repeater can be placed there. The 129 wires need about 55 um of one
+horizontal layer at a pitch of 0.42 um. The pass-through input pins lie on
+the east edge at y = 292.74 to 454.02 um and the output pins on the west edge
+at y = 758.94 to 920.22 um.
+
+The plan places the east stage at the east pins and the west stage at the
+west pins. In run 012 the east stage sits at the east pins (x = 1,648 to
+1,982 um), but the west stage's 128 data flops sit beside it (x = 1,644 to
+1,991 um, y = 295 to 556 um), and only its valid flop is at the west edge.
+Each data output therefore runs about 1.6 mm from its flop to its pin, and
+the output ports keep 2.968 ns of setup slack with it (section 15.5). The
+flop places were printed by ``scripts/integration_figures.tcl`` and the band's
+density by ``scripts/plan_figures.tcl`` on the final database.
+
+The ring node, the registers, the time tracking and the code generators sit
+mostly in the band's west half, and the band's cells fill 33.1% of it.
 
 15.4 Window SRAMs and units
 ---------------------------
 
-The two window SRAMs stand one above the other at the west edge, about
-mid-height, unrotated so that their upright Metal4 supply bars cross the Metal5
-straps. The upper one is R0 and the lower one MX, with their pin edges facing a
-60 um channel (15 rows), so the pair is ``2 x 136.97 + 60 = 333.94 um`` high.
-The antenna input register sits at the west end of that channel and the lanes
-at its east end.
+The two window SRAMs stand one above the other at the west edge, centred on
+the core height and unrotated, so that their upright Metal4 supply bars cross
+the Metal5 straps. The upper one (``u_window0``) is R0 and the lower one
+(``u_window1``) MX, with their pin edges facing a 60 um channel (15 rows), so
+the pair is ``2 x 136.97 + 60 = 333.94 um`` high. In run 012 the pair spans
+y = 1,464.10 to 1,798.04 um and x = 20.16 to 722.99 um, and the channel's
+centre line (y = 1,631.07 um) is the core's middle. Placement in the channel
+is held to 40%, and its cells, the read capture flops among them, fill
+24.6% of it.
 
 Between the window SRAMs and the strip a column of
-``1,757.76 - 702.83 - 784.48 = 270.45 um`` is free over the full height above
-the band (about 510 to 530 um at the estimated outline). The finger-state file
-sits east of the lanes and the weighting unit east of the file, both spreading
-north and south along that column. The decoder and the MAC port sit in the
-north-west. In the first placement run the cells took 44% of the area left by
-the macros (1.421 of 3.207 mm2). At the estimated outline they would take about
-35% after the tree and repair, so the units can be placed by data flow without
-crowding.
+``1,997.76 - 702.83 - 784.48 = 510.45 um`` is free over the 2,298.76 um above
+the band. The lanes and the finger-state file are placed by data flow in a
+region 600 um high north of the window pair, from the west core edge to 30 um
+short of the H-ARQ datapath region. That region steers global placement only
+and is removed right after it, because it would otherwise bar the clock
+tree's and the repairs' buffers.
 
-15.5 Pins
----------
+The units of run 012 lie as below, given as the 10th to 90th percentile of
+the centres of the cells that keep the unit's name. They were printed by
+``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final database.
 
-The pin edges follow the data flow.
+========================  ================  ================  ===================================
+Unit                      x (um)            y (um)            Place
+========================  ================  ================  ===================================
+Lanes                     37 to 282         1,813 to 2,319    North of the window pair, west edge
+Finger-state file         234 to 806        1,888 to 2,334    East of the lanes
+Weighting                 163 to 801        1,177 to 2,901    North and south of the file
+MAC port                  588 to 891        2,723 to 3,109    North, west of its pins
+Decoder                   690 to 1,379      266 to 2,648      Column and band
+H-ARQ combiner            987 to 1,174      1,215 to 2,614    Datapath region
+Scheduler                 69 to 376         660 to 1,378      West edge, below the window pair
+Sample input              118 to 551        981 to 1,314      Below the window pair
+Code generators           380 to 630        293 to 1,264      Band, west half
+Time tracking             687 to 861        198 to 765        Band
+Registers                 316 to 590        278 to 1,113      Band, west half, and above it
+Ring node                 418 to 564        43 to 172         Band, at the ring pins
+========================  ================  ================  ===================================
 
-=======  ==========================================================  ==========================
-Edge     Ports                                                       Position
-=======  ==========================================================  ==========================
-West     ``ant_data``, ``ant_strobe``                                Near the window channel
-West     ``txbus_out_data``, ``txbus_out_valid``                     Within the south band
-East     ``txbus_in_data``, ``txbus_in_valid``, ``soft_*``           Within the south band
-North    ``mac_res_*``, ``mac_cmd_*``                                West of the strip
-South    ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``,               Anywhere
-         ``ring_rst_n``, ``scan_*``, ``test_mode``
-=======  ==========================================================  ==========================
+The standard cells take 35.4% of the core outside the macros (1.651 of
+4.665 mm2). The column is 38.0% full, the area west of it above the window
+pair 32.5%, and the area below the window pair 54.0%, the densest part of the
+core, where the scheduler sits.
+
+15.5 Pins and port budgets
+--------------------------
+
+The pin edges follow the data flow. The pins of run 012 are listed below,
+printed by ``scripts/integration_figures.tcl`` (commit ``0d80680``) on its
+final database. Metal3 pins are 1.26 um apart and Metal4 pins 1.44 um.
+
+=======  ==========================================================  =======  =============================
+Edge     Ports                                                       Layer    Position (um)
+=======  ==========================================================  =======  =============================
+West     ``txbus_out_data``, ``txbus_out_valid``                     Metal3   y = 758.94 to 920.22
+West     ``ant_data``, ``ant_strobe``                                Metal3   y = 1,598.10 to 1,638.42
+East     ``txbus_in_data``, ``txbus_in_valid``                       Metal3   y = 292.74 to 454.02
+East     ``soft_*``                                                  Metal3   y = 821.94 to 910.14
+North    ``mac_res_*``, ``mac_cmd_*``                                Metal4   x = 927.84 to 1,024.32
+South    ``ring_*``, ``ring_clk``, ``ring_rst_n``                    Metal4   x = 556.32 to 606.72
+South    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``              Metal4   x = 1,017.12 to 1,021.44
+South    ``scan_in``, ``scan_out``                                   Metal4   x = 174.72 to 1,862.40
+=======  ==========================================================  =======  =============================
 
 The east pins lie in the band because the strip is flush with the east core
 edge above it, and the 20 um margin outside the core is too narrow for 200
-signals. The north pins lie west of the strip for the same reason.
+signals. The north pins lie west of the strip for the same reason. The
+antenna pins face the window channel, and each scan chain's two ends sit
+side by side.
+
+Each data port is timed against the mean arrival of its clock at the block's
+registers, with the delay outside the block that the requirements give. The
+block keeps for itself the period less the setup uncertainty and that delay.
+The margins that run 012 leaves are listed below. They were printed by
+``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final database with
+the functional constraints and the final extraction of each corner. Hold is
+smallest at the fast corner for every group.
+
+=================================  ==========  =======  ============  ============  ===========
+Ports                              Clock       Outside  Left inside   Setup slack   Hold slack
+                                               (ns)     (ns)          slow (ns)     fast (ns)
+=================================  ==========  =======  ============  ============  ===========
+``ant_data``, ``ant_strobe``       core_clk    3.3      5.668         1.856         0.101
+``txbus_in_*``                     core_clk    4.6      4.368         1.264         0.343
+``txbus_out_*``                    core_clk    4.6      4.368         2.968         0.148
+``soft_*`` outputs                 core_clk    3.7      5.268         3.376         0.225
+``soft_ready``                     core_clk    3.7      5.268         0.369         0.179
+``mac_*`` inputs                   core_clk    4.2      4.768         0.583         0.189
+``mac_*`` outputs                  core_clk    4.2      4.768         3.485         0.138
+``ring_in_*``                      ring_clk    20       29.0          27.667        0.290
+``ring_out_*``                     ring_clk    20       29.0          28.367        0.147
+=================================  ==========  =======  ============  ============  ===========
+
+The smallest margins are on the two ready inputs, which steer wide output
+registers. ``soft_ready`` reaches the 64 ``soft_data`` flops of the H-ARQ
+combiner through 10 levels (0.369 ns), and ``mac_res_ready`` reaches
+``mac_res_data`` through 14 (0.583 ns).
 
 16 Power
 ========
 
-The supply nets are VDD and VSS. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD
-and ``VSS!`` joins VSS. The grid has Metal1 rails, horizontal Metal5 straps
-over the SRAMs crossing their upright Metal4 supply pins, and vertical
-TopMetal1 straps, which are the block's supply pins. TopMetal2 is left free for
-the chip's grid, and no signal or supply of the block runs above TopMetal1.
+The supply nets are VDD and VSS. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join
+VDD and ``VSS!`` joins VSS. The grid has 0.44 um Metal1 rails, horizontal
+Metal5 straps 2.0 um wide at a 20 um pitch over the SRAMs, which cross their
+upright Metal4 supply pins, and vertical TopMetal1 straps, which are the
+block's supply pins. TopMetal2 is left free for the chip's grid, and no signal
+or supply of the block runs above TopMetal1.
+
+The TopMetal1 straps of run 012 are listed below, printed by
+``scripts/integration_figures.tcl`` (commit ``0d80680``) on its final
+database. A VDD and a VSS strap 4.0 um apart recur every 75.6 um, so the
+straps take 10.6% of TopMetal1 and run the full core height.
+
+===  ======  ==========  ============  ===========  ==========  ================
+Net  Straps  Width (um)  First x (um)  Last x (um)  Pitch (um)  y extent (um)
+===  ======  ==========  ============  ===========  ==========  ================
+VDD  27      4.00        48.16         2013.76      75.60       18.68 to 3243.87
+VSS  27      4.00        40.16         2005.76      75.60       18.27 to 3243.46
+===  ======  ==========  ============  ===========  ==========  ================
+
+16.1 Static IR drop and power
+-----------------------------
 
 The static drop limit is 3% of the supply on each of VDD and VSS. It is the
 block's own share, counted from its TopMetal1 pins, because the chip's drop
 above those pins adds to it. It is analysed with the supply fed where the
-chip's horizontal TopMetal2 straps would cross the block's TopMetal1 straps, at
-the pitch that the integration notes state.
+chip's horizontal TopMetal2 straps would cross the block's TopMetal1 straps,
+at the pitch that the integration notes state. With one strap of each net
+every 200 um, 16 chip straps cross the 27 straps of each net at 432 feed
+points (``signoff/power_feeds.toml``, written by ``scripts/power_feeds.tcl``
+from run 012's final database).
+
+The drop is analysed at the typical corner (1.20 V), where 3% is 36 mV, with
+the power of the testbench's workload run on the final netlist and extracted
+parasitics. Run 012's sign-off run had not finished when these figures were
+written, so the drop and the power below are those of run 009's sign-off run
+(``signoff run signoff/rld.toml``, commit ``a43916b``) on run 009's final
+database, which has the same grid and feed points.
+
+===  ==========  =========  =========
+Net  Worst (mV)  Worst (%)  Limit (%)
+===  ==========  =========  =========
+VDD  2.24        0.187      3
+VSS  0.988       0.082      3
+===  ==========  =========  =========
+
+The power of the same run is listed below by group. It covers the workload
+run of 1,874,838 ns without glitch power, and the SRAM figure rests on the
+kit's scalar power values, so it is an estimate.
+
+=============  ==========
+Group          Power (mW)
+=============  ==========
+Sequential     41.52
+Combinational  7.62
+Clock          51.90
+SRAM macros    1.53
+Total          102.58
+=============  ==========
 
 17 Verification
 ===============
