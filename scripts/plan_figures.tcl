@@ -6,34 +6,116 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : "build/rld/final/rld_top.odb"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rld_func.sdc"}]
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
 proc fail {text} {
     puts "PLAN FIGURES FAIL: $text"
     exit 1
 }
 
-set spef_files [dict create]
-foreach corner {slow fast} {
-    dict set spef_files $corner "[file rootname $input_db]_final_$corner.spef"
+if {$corner ni {"" slow fast}} {
+    fail "CORNER is $corner, not slow or fast"
 }
-foreach file [list $input_db $sdc_file {*}[dict values $spef_files]] {
-    if {![file exists $file]} {
-        fail "no file $file"
-    }
+if {![file exists $input_db]} {
+    fail "no database $input_db"
 }
 
 # ----------------------------------------------------------------------------
-# Views
+# Margins at one corner
 # ----------------------------------------------------------------------------
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $stdcell_lib($corner)
+# Worst slack over the paths through a set of pins, or {} without a path
+proc worst_path {direction pins delay} {
+    set ends [find_timing_paths $direction $pins -path_delay $delay \
+        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return {}
+    }
+    set path [lindex $ends 0]
+    return [list [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc print_margins {title rows} {
+    puts $title
+    puts [format "%-12s %6s %-10s %9s %9s" Group Pins Direction Setup Hold]
+    foreach {name direction pattern} $rows {
+        set pins [expr {$direction in {pin through} ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+        if {![llength $pins]} {
+            fail "$name matches nothing"
+        }
+        set option [dict get {in -from out -to pin -to through -through} $direction]
+        set slacks {}
+        foreach delay {max min} {
+            set path [worst_path $option $pins $delay]
+            if {![llength $path]} {
+                fail "$name has no $delay path"
+            }
+            lappend slacks [format %.3f [lindex $path 0]]
+            if {$delay eq "max"} {
+                set worst_setup $path
+            }
+        }
+        puts [format "%-12s %6d %-10s %9s %9s  %s -> %s" $name [llength $pins] $direction \
+            {*}$slacks {*}[lrange $worst_setup 1 2]]
+    }
+    puts ""
+}
+
+# With CORNER set, only that corner's margins are printed. The parasitics are
+# read ahead of the constraints, because the port budgets take their
+# reference register from the clock arrivals as the SDC is read.
+if {$corner ne ""} {
+    set spef_file [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) \
+        : "[file rootname $input_db]_final_$corner.spef"}]
+    foreach file [list $sdc_file $spef_file] {
+        if {![file exists $file]} {
+            fail "no file $file"
+        }
+    }
+
+    read_liberty $stdcell_lib($corner)
     foreach macro $sram_masters {
-        read_liberty -corner $corner $sram_lib($macro,$corner)
+        read_liberty $sram_lib($macro,$corner)
     }
-}
-read_db $input_db
+    read_db $input_db
+    read_spef $spef_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    sta::find_timing_cmd 1
 
+    print_margins "Port margins at the $corner corner (ns), $sdc_file with $spef_file" {
+        ant_in      in       {ant_data[*] ant_strobe}
+        txbus_in    in       {txbus_in_data[*] txbus_in_valid}
+        txbus_out   out      {txbus_out_data[*] txbus_out_valid}
+        soft_out    out      {soft_data[*] soft_user[*] soft_interlace[*] soft_last soft_valid}
+        soft_ready  in       {soft_ready}
+        mac_in      in       {mac_res_ready mac_cmd_data[*] mac_cmd_valid}
+        mac_out     out      {mac_res_data[*] mac_res_valid mac_cmd_ready}
+        ring_in     in       {ring_in_data[*] ring_in_valid}
+        ring_out    out      {ring_out_data[*] ring_out_valid}
+    }
+
+    # The flat database keeps the wrapper path in the instance name, so the
+    # macro is u_harq0.u_sram and not u_harq0/u_sram.
+    print_margins "SRAM pin margins at the $corner corner (ns)" {
+        harq_din    pin      {u_harq*.u_sram/A_DIN[*]}
+        harq_addr   pin      {u_harq*.u_sram/A_ADDR[*]}
+        harq_ctrl   pin      {u_harq*.u_sram/A_MEN u_harq*.u_sram/A_WEN u_harq*.u_sram/A_REN}
+        harq_read   through  {u_harq*.u_sram/A_DOUT[*]}
+        window_din  pin      {u_window*.u_sram/B_DIN[*]}
+        window_wctl pin      {u_window*.u_sram/B_ADDR[*] u_window*.u_sram/B_MEN u_window*.u_sram/B_WEN}
+        window_rctl pin      {u_window*.u_sram/A_ADDR[*] u_window*.u_sram/A_MEN u_window*.u_sram/A_REN}
+        window_read through  {u_window*.u_sram/A_DOUT[*]}
+    }
+
+    puts "PLAN FIGURES DONE"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Macro places
+# ----------------------------------------------------------------------------
+read_db $input_db
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -47,9 +129,6 @@ proc percentile {values fraction} {
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# ----------------------------------------------------------------------------
-# Macro places
-# ----------------------------------------------------------------------------
 set harq_boxes   {}
 set window_boxes {}
 foreach inst [$block getInsts] {
@@ -149,85 +228,5 @@ foreach unit [lsort [dict keys $units]] {
         [percentile $xs 0.1] [percentile $xs 0.9] [percentile $ys 0.1] [percentile $ys 0.9]]
 }
 puts ""
-
-# ----------------------------------------------------------------------------
-# Timing with both extractions
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $sdc_file
-foreach corner {slow fast} {
-    read_spef -corner $corner [dict get $spef_files $corner]
-}
-sta::find_timing_cmd 1
-
-# Worst slack over the paths through a set of pins, or {} without a path
-proc worst_path {direction pins delay corner} {
-    set ends [find_timing_paths $direction $pins -path_delay $delay -corner $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
-        return {}
-    }
-    set path [lindex $ends 0]
-    return [list [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-
-proc print_margins {title rows} {
-    puts $title
-    puts [format "%-12s %6s %-10s %9s %9s %9s" Group Pins Direction "Setup slow" "Hold slow" "Hold fast"]
-    foreach {name direction pattern} $rows {
-        set pins [expr {$direction in {pin through} ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
-        if {![llength $pins]} {
-            fail "$name matches nothing"
-        }
-        set option [dict get {in -from out -to pin -to through -through} $direction]
-        set slacks {}
-        set worst_setup {}
-        foreach {delay corner} {max slow min slow min fast} {
-            set path [worst_path $option $pins $delay $corner]
-            if {![llength $path]} {
-                fail "$name has no $delay path at the $corner corner"
-            }
-            lappend slacks [format %.3f [lindex $path 0]]
-            if {$delay eq "max"} {
-                set worst_setup $path
-            }
-        }
-        puts [format "%-12s %6d %-10s %9s %9s %9s  %s -> %s" $name [llength $pins] $direction \
-            {*}$slacks {*}[lrange $worst_setup 1 2]]
-    }
-    puts ""
-}
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-print_margins "Port margins (ns), functional constraints" {
-    ant_in      in   {ant_data[*] ant_strobe}
-    txbus_in    in   {txbus_in_data[*] txbus_in_valid}
-    txbus_out   out  {txbus_out_data[*] txbus_out_valid}
-    soft_out    out  {soft_data[*] soft_user[*] soft_interlace[*] soft_last soft_valid}
-    soft_ready  in   {soft_ready}
-    mac_in      in   {mac_res_ready mac_cmd_data[*] mac_cmd_valid}
-    mac_out     out  {mac_res_data[*] mac_res_valid mac_cmd_ready}
-    ring_in     in   {ring_in_data[*] ring_in_valid}
-    ring_out    out  {ring_out_data[*] ring_out_valid}
-}
-
-# ----------------------------------------------------------------------------
-# SRAM pins
-# ----------------------------------------------------------------------------
-# The flat database keeps the wrapper path in the instance name, so the
-# macro is u_harq0.u_sram and not u_harq0/u_sram.
-print_margins "SRAM pin margins (ns), functional constraints" {
-    harq_din    pin      {u_harq*.u_sram/A_DIN[*]}
-    harq_addr   pin      {u_harq*.u_sram/A_ADDR[*]}
-    harq_ctrl   pin      {u_harq*.u_sram/A_MEN u_harq*.u_sram/A_WEN u_harq*.u_sram/A_REN}
-    harq_read   through  {u_harq*.u_sram/A_DOUT[*]}
-    window_din  pin      {u_window*.u_sram/B_DIN[*]}
-    window_wctl pin      {u_window*.u_sram/B_ADDR[*] u_window*.u_sram/B_MEN u_window*.u_sram/B_WEN}
-    window_rctl pin      {u_window*.u_sram/A_ADDR[*] u_window*.u_sram/A_MEN u_window*.u_sram/A_REN}
-    window_read through  {u_window*.u_sram/A_DOUT[*]}
-}
 
 puts "PLAN FIGURES DONE"
