@@ -800,8 +800,9 @@ The smallest lead exceeds the need by 0.19 ns at the slow corner and 0.12 ns
 at the fast corner. The largest runs 0.58 ns over the planned 1.0 ns, and the
 paths into the control inputs pay for it. The worst slacks at the SRAM pins
 are listed below, printed by ``scripts/plan_figures.tcl`` (commit
-``7fc58bd``) on the same database. The read rows time the path from the
-clock through ``A_DOUT`` to the capture flop.
+``1728e4e``, ``CORNER=slow`` and ``CORNER=fast``) on the same database. The
+read rows time the path from the clock through ``A_DOUT`` to the capture
+flop.
 
 =========================================  =====  ==========  =========  =========
 Pins                                       Count  Setup slow  Hold slow  Hold fast
@@ -981,7 +982,7 @@ The size of the final design is that of run 012, given below by stage. Run
 rounds with the flow of ``959a0bf``. The counts are those of the flow's stage
 reports. The final row leaves out fill and decap cells, as the utilization
 does (section 15.1), and was printed by ``scripts/check_layout_targets.tcl``
-(commit ``0d80680``) and ``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on
+(commit ``0d80680``) and ``scripts/plan_figures.tcl`` (commit ``1728e4e``) on
 run 012's final database.
 
 ===========================================  =======  ================
@@ -1061,7 +1062,7 @@ two SRAMs (70 cells each, the 64 read capture flops among them), with the
 buffers of the routes to 700 pins. Placement is held to 30% density in the
 channels, and the plan estimated about 22,000 um2 of cells, 35% of the
 62,758 um2. The channels of run 012 hold the cells below, counted by cell
-centre by ``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final
+centre by ``scripts/plan_figures.tcl`` (commit ``1728e4e``) on the final
 database.
 
 =========  ========================  =====  ===============  =======
@@ -1094,7 +1095,7 @@ west pins. In run 012 the east stage sits at the east pins (x = 1,648 to
 1,982 um), but the west stage's 128 data flops sit beside it (x = 1,644 to
 1,991 um, y = 295 to 556 um), and only its valid flop is at the west edge.
 Each data output therefore runs about 1.6 mm from its flop to its pin, and
-the output ports keep 2.968 ns of setup slack with it (section 15.5). The
+the output ports keep 2.758 ns of setup slack with it (section 15.5). The
 flop places were printed by ``scripts/integration_figures.tcl`` and the band's
 density by ``scripts/plan_figures.tcl`` on the final database.
 
@@ -1124,7 +1125,7 @@ tree's and the repairs' buffers.
 
 The units of run 012 lie as below, given as the 10th to 90th percentile of
 the centres of the cells that keep the unit's name. They were printed by
-``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final database.
+``scripts/plan_figures.tcl`` (commit ``1728e4e``) on the final database.
 
 ========================  ================  ================  ===================================
 Unit                      x (um)            y (um)            Place
@@ -1178,29 +1179,32 @@ Each data port is timed against the mean arrival of its clock at the block's
 registers, with the delay outside the block that the requirements give. The
 block keeps for itself the period less the setup uncertainty and that delay.
 The margins that run 012 leaves are listed below. They were printed by
-``scripts/plan_figures.tcl`` (commit ``7fc58bd``) on the final database with
-the functional constraints and the final extraction of each corner. Hold is
-smallest at the fast corner for every group.
+``scripts/plan_figures.tcl`` (commit ``1728e4e``, ``CORNER=slow`` and
+``CORNER=fast``) on the final database with the functional constraints and
+the final extraction of each corner. Hold is smallest at the fast corner for
+every group.
 
 =================================  ==========  =======  ============  ============  ===========
 Ports                              Clock       Outside  Left inside   Setup slack   Hold slack
                                                (ns)     (ns)          slow (ns)     fast (ns)
 =================================  ==========  =======  ============  ============  ===========
-``ant_data``, ``ant_strobe``       core_clk    3.3      5.668         1.856         0.101
-``txbus_in_*``                     core_clk    4.6      4.368         1.264         0.343
-``txbus_out_*``                    core_clk    4.6      4.368         2.968         0.148
-``soft_*`` outputs                 core_clk    3.7      5.268         3.376         0.225
-``soft_ready``                     core_clk    3.7      5.268         0.369         0.179
-``mac_*`` inputs                   core_clk    4.2      4.768         0.583         0.189
-``mac_*`` outputs                  core_clk    4.2      4.768         3.485         0.138
-``ring_in_*``                      ring_clk    20       29.0          27.667        0.290
-``ring_out_*``                     ring_clk    20       29.0          28.367        0.147
+``ant_data``, ``ant_strobe``       core_clk    3.3      5.668         2.067         0.033
+``txbus_in_*``                     core_clk    4.6      4.368         1.475         0.274
+``txbus_out_*``                    core_clk    4.6      4.368         2.758         0.216
+``soft_*`` outputs                 core_clk    3.7      5.268         3.165         0.294
+``soft_ready``                     core_clk    3.7      5.268         0.579         0.111
+``mac_*`` inputs                   core_clk    4.2      4.768         0.793         0.121
+``mac_*`` outputs                  core_clk    4.2      4.768         3.274         0.206
+``ring_in_*``                      ring_clk    20       29.0          27.666        0.292
+``ring_out_*``                     ring_clk    20       29.0          28.368        0.145
 =================================  ==========  =======  ============  ============  ===========
 
-The smallest margins are on the two ready inputs, which steer wide output
-registers. ``soft_ready`` reaches the 64 ``soft_data`` flops of the H-ARQ
-combiner through 10 levels (0.369 ns), and ``mac_res_ready`` reaches
-``mac_res_data`` through 14 (0.583 ns).
+The smallest setup margins are on the two ready inputs, which steer wide
+output registers. ``soft_ready`` reaches the 64 ``soft_data`` flops of the
+H-ARQ combiner through 10 levels (0.579 ns), and ``mac_res_ready`` reaches
+``mac_res_data`` through 14 (0.793 ns). The smallest hold margin is on the
+antenna inputs, whose capture flops in ``u_sample_in`` are reached through a
+buffer and a multiplexer (0.033 ns at the fast corner).
 
 16 Power
 ========
