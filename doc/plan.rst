@@ -820,9 +820,10 @@ Pins                                       Count  Setup slow  Hold slow  Hold fa
 
 Hold is met at every SRAM input at both corners. The 1024x64 read keeps
 2.280 ns of slack after wire and capture setup, where the table of section
-11.1 leaves 2.19 ns for both with a 1.0 ns lead. The tightest setup is on a write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of
-``u_harq3``, 0.237 ns), the block's second worst endpoint in the final
-stage's report, after the combiner's sum at 0.159 ns.
+11.1 leaves 2.19 ns for both with a 1.0 ns lead. The tightest setup is on a
+write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of ``u_harq3``, 0.237 ns),
+the block's second worst endpoint in the final stage's report, after the
+combiner's sum at 0.159 ns.
 
 12 Clocks and Resets
 ====================
