@@ -853,7 +853,7 @@ high. The ring node sees the core reset through a two-flop
 synchronizer.
 
 The clock trees of run 012 are listed below. The core tree has 3,743 buffers
-and the ring tree 43, clock gates aside. The figures are the arrivals of the
+and inverters and the ring tree 43, clock gates aside. The figures are the arrivals of the
 rising edge at every register clock pin with the late derate, measured by
 ``scripts/check_layout_targets.tcl`` (commit ``0d80680``,
 ``TARGET_STAGE=routed``) on the final database with the final extraction of
