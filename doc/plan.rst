@@ -823,7 +823,14 @@ Hold is met at every SRAM input at both corners. The 1024x64 read keeps
 11.1 leaves 2.19 ns for both with a 1.0 ns lead. The tightest setup is on a
 write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of ``u_harq3``, 0.237 ns),
 the block's second worst endpoint in the final stage's report, after the
-combiner's sum at 0.159 ns.
+combiner's sum at 0.159 ns. Run 012's sign-off run reads the same write
+enable at 0.360 ns as the block's worst setup endpoint.
+
+The SRAM inputs are also where the slew limit is missed. The electrical check
+of run 012's sign-off run is open on its listed slew row, with 8 SRAM input
+pins over the Liberty limit at the slow corner (worst ``B_ADDR[5]`` of
+``u_window0``, 0.667 ns against 0.595 ns) and one at the typical and fast
+corners (``A_DIN[19]`` of ``u_harq1``, 0.498 ns against 0.476 ns typical).
 
 12 Clocks and Resets
 ====================
@@ -872,6 +879,26 @@ The port budgets count from the mean arrival (section 15.5), and the SRAM
 clock pins arrive early on purpose (section 11.2). The slow and fast
 insertion delays of ``core_clk`` differ by a factor of 2.2, so a chip tree
 that balances the block against its neighbours must do so at both corners.
+
+Run 012's sign-off run gives the mean arrival at three corners and the
+distance of the port registers from it, as listed below. Its
+``core_clk`` spread over all registers is 1.014 ns at the slow corner, and
+the worst clock slew is 89.98 ps at the typical corner (at most 150 ps).
+
+============  =======  =========  ==============  ========================  ==========
+Clock         Corner   Mean (ns)  Port registers  Farthest from mean (ns)   Limit (ns)
+============  =======  =========  ==============  ========================  ==========
+``core_clk``  Slow     3.887      467             0.369                     0.5
+``core_clk``  Typical  2.489      467             0.226                     0.5
+``core_clk``  Fast     1.733      467             0.167                     0.5
+``ring_clk``  Slow     0.581      35              0.005                     1.5
+``ring_clk``  Typical  0.367      35              0.006                     1.5
+``ring_clk``  Fast     0.241      35              0.006                     1.5
+============  =======  =========  ==============  ========================  ==========
+
+The clocks check of that run fails, but not on a figure. Every measured item
+passes, and the check fails because the row of ``signoff/pending`` that lists
+the clock slew at the typical corner no longer matches a failure.
 
 12.2 Reset of each domain
 -------------------------
@@ -1002,7 +1029,9 @@ The synthesis row leaves out the eight SRAMs, which the runs table counts
 with the cells (71,423). The clock trees and the repairs after placement add
 13.4% to the placed cell area, against the 15 to 20% that the outline allowed
 for. The three ECO rounds add 376 cells and 4,558 um2 to the global-route
-netlist.
+netlist. The size check of run 012's sign-off run passes with 65,004
+synthesized cells, buffers and ties aside, against the 62,000 planned in the
+locked limits and the check's bound of 93,000.
 
 15 Floorplan
 ============
@@ -1044,7 +1073,8 @@ Utilization               52.96%                 53.21%                 52.96%
 Run 012 misses the 53% target by 0.21 points, which is 13,489 um2 of cells,
 and the layout-target script reports it as a miss. The outline for 53% would
 need a die of 6,679,605 um2, outside the die-area goal of the locked limits,
-so the outline stays as frozen and the miss remains open.
+so the outline stays as frozen and the miss remains open. Run 012's sign-off
+run gives the same utilization (53.21%) and passes the die-area goal.
 
 15.2 H-ARQ strip
 ----------------
@@ -1207,6 +1237,24 @@ H-ARQ combiner through 10 levels (0.579 ns), and ``mac_res_ready`` reaches
 antenna inputs, whose capture flops in ``u_sample_in`` are reached through a
 buffer and a multiplexer (0.033 ns at the fast corner).
 
+The slack check of run 012's sign-off run passes at every corner in both
+modes. Its functional figures are listed below. The output columns cover the
+paths that end at an output port.
+
+========  ==========  =========  =================  ================
+Corner    Setup (ns)  Hold (ns)  Output setup (ns)  Output hold (ns)
+========  ==========  =========  =================  ================
+Slow      0.360       0.315      2.768              0.431
+Typical   2.459       0.181      3.410              0.248
+Fast      3.222       0.084      3.793              0.147
+========  ==========  =========  =================  ================
+
+Its worst hold is on the same antenna input (``ant_data[9]`` to
+``u_sample_in.data_q[9]``, 0.084 ns at the fast corner). Sign-off extracts
+the layout itself and takes the port budgets' reference register from its
+own arrivals, so its port figures differ from the table above by up to
+0.05 ns.
+
 16 Power
 ========
 
@@ -1243,31 +1291,35 @@ from run 012's final database).
 
 The drop is analysed at the typical corner (1.20 V), where 3% is 36 mV, with
 the power of the testbench's workload run on the final netlist and extracted
-parasitics. Run 012's sign-off run had not finished when these figures were
-written, so the drop and the power below are those of run 009's sign-off run
-(``signoff run signoff/rld.toml``, commit ``a43916b``) on run 009's final
-database, which has the same grid and feed points.
+parasitics. The figures below come from run 012's sign-off run
+(``signoff run signoff/rld.toml -j 7 --record``, both modes, commit
+``0d80680``), whose ir and power checks pass. Its verdict is FAIL, because
+the clocks check fails and the electrical check is open (sections 12.1 and
+11.2).
 
-===  ==========  =========  =========
-Net  Worst (mV)  Worst (%)  Limit (%)
-===  ==========  =========  =========
-VDD  2.24        0.187      3
-VSS  0.988       0.082      3
-===  ==========  =========  =========
+===  ==========  =========  =========  ==============================
+Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
+===  ==========  =========  =========  ==============================
+VDD  1.04        0.087      3          1,069.20, 937.95 (clock tree)
+VSS  0.901       0.075      3          635.76, 1,856.37 (clock tree)
+===  ==========  =========  =========  ==============================
 
 The power of the same run is listed below by group. It covers the workload
-run of 1,874,838 ns without glitch power, and the SRAM figure rests on the
-kit's scalar power values, so it is an estimate.
+run of 1,875,688 ns at 100% annotation of 297,138 pins, without glitch power.
+The SRAM figure rests on the kit's scalar power values, so it is an estimate.
 
 =============  ==========
 Group          Power (mW)
 =============  ==========
-Sequential     41.52
-Combinational  7.62
-Clock          51.90
+Sequential     42.09
+Combinational  7.01
+Clock          52.68
 SRAM macros    1.53
-Total          102.58
+Total          103.30
 =============  ==========
+
+Of the total, 79.85 mW is internal, 23.42 mW switching and 0.03 mW leakage
+power. The clock network takes half of it.
 
 17 Verification
 ===============
