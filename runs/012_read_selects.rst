@@ -153,3 +153,40 @@ The picture below is the final database.
 
 .. image:: 012_read_selects_routed.png
    :width: 450
+
+Sign-off run
+------------
+
+``signoff run signoff/rld.toml -j 7 --record`` ran on the final database,
+GDS and views at commit ``0d80680`` (both modes, 5,611 s, drc the longest
+check)::
+
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 8 pins over; worst u_window0.u_sram/B_ADDR[5] 0.6672 ns (at most 0.5952)
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_harq1.u_sram/A_DIN[19] 0.4976 ns (at most 0.476)
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row rld:clocks:slew/*/typ_1p20V_25C: remove the row
+    PASS  drc          3 of 3 items passed, 5611 s
+    SIGNOFF FAIL rld (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, levels, faults, record
+
+Setup is met by 0.360 ns at the slow corner and hold by 0.084 ns at the
+fast corner, in both modes. The worst setup endpoint is an H-ARQ SRAM write
+enable. The flow's own timing read +0.159 ns, the 0.20 ns of pessimism
+being the PDK Liberty's pin-capacitance ranges (run 011 record, Flow and
+sign-off timing). Clock slew is met at the typical corner (89.98 ps
+against 150), so the clocks check failed only on its stale pending row,
+which was removed afterwards. IR drop is 1.044 mV and power 103.30 mW. The
+electrical misses are the SRAM inputs that run 013 repairs.
+
+===================  ==============================  ==============================
+Figure               Run 011 (two partial runs)      Run 012
+===================  ==============================  ==============================
+Setup WNS (slow)     +0.078 ns                       +0.360 ns
+Hold WNS (fast)      +0.072 ns                       +0.084 ns
+Slew pins            7 (slow)                        8 (slow), 1 (typ), 1 (fast)
+Clock slew (typ)     241.74 ps at 1 pin              89.98 ps, met
+IR drop              1.52 mV                         1.044 mV
+Power                103.0 mW                        103.30 mW
+drc                  not run                         passes
+===================  ==============================  ==============================
