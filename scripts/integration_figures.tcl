@@ -117,6 +117,40 @@ if {$corner ne ""} {
     }
     puts "Clock insertion from the clock port, $input_db with $spef_file"
     rst_table {Clock Corner Sinks Derate Pins "Min (ns)" "Mean (ns)" "Max (ns)"} $rows
+
+    # Pass-through stages
+    set pass_in    [get_ports {txbus_in_data[*] txbus_in_valid}]
+    set pass_out   [get_ports {txbus_out_data[*] txbus_out_valid}]
+    set east_flops [get_cells u_passthru.east_*]
+    set west_flops [get_cells u_passthru.txbus_out_*]
+
+    # An empty list would leave find_timing_paths unbounded at that end
+    foreach {name objects expected} [list "pass-through inputs" $pass_in 129 "pass-through outputs" $pass_out 129 \
+            "east stage" $east_flops 129 "west stage" $west_flops 129] {
+        if {[llength $objects] != $expected} {
+            fail "[llength $objects] objects in the $name, not $expected"
+        }
+    }
+    set segments [list \
+        "Pins to east stage"  [list -from $pass_in] \
+        "East to west stage"  [list -from $east_flops -to $west_flops] \
+        "West stage to pins"  [list -to $pass_out]]
+    set rows {}
+    foreach {segment ends} $segments {
+        set row [list $segment]
+        foreach min_max {max min} {
+            set slacks [lmap path_end [find_timing_paths {*}$ends -path_delay $min_max -group_path_count 1] {
+                $path_end slack
+            }]
+            if {![llength $slacks]} {
+                fail "no $min_max path for the pass-through segment $segment"
+            }
+            lappend row [format %+.3f [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]]
+        }
+        lappend rows $row
+    }
+    puts "Pass-through slack, $corner corner"
+    rst_table {Segment "Setup slack (ns)" "Hold slack (ns)"} $rows
     exit 0
 }
 
