@@ -22,21 +22,28 @@ register ring. Its function is given in the Reverse-Link Demodulator
 Specification and its ports, registers and protocols in the Reverse-Link
 Demodulator Interface.
 
-The figures in this version come from run 009, the best routed pass on the
-frozen outline. Its final database was built by the flow at commit
-``da8bc5e``, and the hand-off views were built from that database by
-``make views``. A figure of run 009 is the flow's own unless the sign-off
-run on that database is named. Figures of run 005, the first full pass on a
-trial outline, are given only for comparison and are marked as such. Run
-009's sign-off verdict is FAIL, so this version describes a block that is
-not yet released (section 9).
+The figures in this version come from run 012, the release candidate on the
+frozen outline. Its database was rebuilt from synthesis by the flow and RTL
+of commit ``1e2c5a9``, and its ECO ran three rounds with the flow of commit
+``959a0bf``. The hand-off views were built from the final database by ``make
+views``, and the abstract LEF and both Liberty views in the repository are
+those of commit ``0d80680``. The tables taken from the database were printed
+by ``scripts/integration_figures.tcl`` of commit ``f5a8bc0``, and the model
+comparison was run with ``scripts/compare_models.tcl`` of the same commit. A
+figure is the flow's own unless a sign-off run is named. Figures of runs 005
+and 009 are given only for comparison and are marked as such.
+
+The static IR drop, the power, the checks and the open items (sections 2.1,
+3.2, 3.3, 8 and 9) still come from run 009's sign-off run on the database of
+commit ``da8bc5e``, made at commit ``a43916b``. Its verdict is FAIL, so this
+version describes a block that is not yet released (section 9).
 
 1.1 Outline
 -----------
 
 The outline is given below, with the origin at the die's lower left corner.
-It was printed by ``scripts/integration_figures.tcl`` on run 009's final
-database.
+It was printed by ``scripts/integration_figures.tcl`` on run 012's final
+database and is the same as run 009's.
 
 ====  ==========  ===========  ===============
 Area  Width (um)  Height (um)  Lower left (um)
@@ -46,11 +53,15 @@ Core  1997.76     3224.34      20.16, 18.90
 ====  ==========  ===========  ===============
 
 This is the outline frozen with the RTL. It holds the routed area of run 005
-at 53% utilization as a 1.6:1 rectangle with its long side north-south, and
-run 009 fills it to 53.06%. The tables of sections 1.2, 2, 5 and 6 are
-printed by the script with the command below, in which ``INPUT_DB`` named run
-009's final database. With ``CORNER=slow`` or ``CORNER=fast`` it prints the
-clock table of section 3.2 for that corner instead.
+at 53% utilization as a 1.6:1 rectangle with its long side north-south.
+Run 012 fills it to 53.21%, standard cells and SRAMs over the core, as
+``scripts/check_layout_targets.tcl`` gives it on the final database in the
+project's own checks (``scripts/run_own_checks.sh``). That check allows at
+most 53%, so it fails. Run 009's sign-off run gave 53.06%. The tables of
+sections 1.2, 2, 5 and 6 are printed by the script with the command below, in
+which ``INPUT_DB`` named run 012's final database. With ``CORNER=slow`` or
+``CORNER=fast`` it prints instead the clock table of section 3.2 and the
+pass-through slack of section 6 for that corner.
 
 ::
 
@@ -58,16 +69,16 @@ clock table of section 3.2 for that corner instead.
         scripts/integration_figures.tcl
 
 The block uses Metal1 to TopMetal1. TopMetal2 over the block is left to the
-chip's power grid. The abstract LEF of run 009 has obstructions on Metal1 to
-TopMetal1 and no shape above TopMetal1, and run 009's sign-off routing check
+chip's power grid. The abstract LEF of run 012 has obstructions on Metal1 to
+TopMetal1 and no shape above TopMetal1. Run 009's sign-off routing check
 found no signal or supply net of the block above TopMetal1.
 
 1.2 Pins
 --------
 
 Every signal pin lies on the die edge, on Metal3 on the west and east edges
-and on Metal4 on the north and south edges. The pin shapes of run 009 are
-listed below.
+and on Metal4 on the north and south edges. The pin shapes of run 012 are
+listed below. Every pin of this section lies where it lay in run 009.
 
 ======  ============  =============  ====
 Layer   Width x (um)  Height y (um)  Pins
@@ -82,7 +93,7 @@ except the scan pins runs from bit 0, whose position is given, to its top bit
 at the other end of its span.
 
 The west edge faces the radio interface. Antenna samples enter here and the
-pass-through bus leaves here, as listed below (run 009).
+pass-through bus leaves here, as listed below (run 012).
 
 =========================  ===  ====  ======  ==================  ==========  =============
 Port                       Dir  Pins  Layer   Position (um)       Pitch (um)  Bit 0 at (um)
@@ -95,7 +106,7 @@ Port                       Dir  Pins  Layer   Position (um)       Pitch (um)  Bi
 
 The east edge faces the modulator, whose transmit bus enters here. The
 soft-symbol port to the turbo decoder also leaves on this edge. Its pins are
-listed below (run 009).
+listed below (run 012).
 
 ========================  ===  ====  ======  ================  ==========  =============
 Port                      Dir  Pins  Layer   Position (um)     Pitch (um)  Bit 0 at (um)
@@ -111,7 +122,7 @@ Port                      Dir  Pins  Layer   Position (um)     Pitch (um)  Bit 0
 ========================  ===  ====  ======  ================  ==========  =============
 
 The north edge faces the MAC processor and carries the result and command
-ports, listed below (run 009). They lie west of the H-ARQ SRAM strip, which is
+ports, listed below (run 012). They lie west of the H-ARQ SRAM strip, which is
 flush with the north-east corner of the core and starts at x = 1,233.44 um.
 
 ======================  ===  ====  ======  ==================  ==========  =============
@@ -126,7 +137,7 @@ Port                    Dir  Pins  Layer   Position (um)       Pitch (um)  Bit 0
 ======================  ===  ====  ======  ==================  ==========  =============
 
 The south edge faces the register ring. It also holds the clocks, resets and
-test pins, listed below (run 009). The scan pins are spread along the edge,
+test pins, listed below (run 012). The scan pins are spread along the edge,
 one ``scan_in`` and ``scan_out`` pair near the flops of each chain, and their
 positions are given with the chains in section 5.
 
@@ -161,8 +172,8 @@ separate array supply. The grid has 0.44 um Metal1 rails along the rows and
 2.0 um Metal5 straps at a 20 um pitch over the SRAMs, which cross the SRAMs'
 upright Metal4 supply bars. Vertical TopMetal1 straps, 4.0 um wide with
 4.0 um between a VDD and a VSS strap and 75.6 um from one strap of a net to
-the next, cross both and are the block's supply pins. Those of run 009 are
-listed below.
+the next, cross both and are the block's supply pins. Those of run 012 are
+listed below, the same as run 009's.
 
 ===  =========  ======  ==========  ============  ===========  ==========  ================
 Net  Layer      Straps  Width (um)  First x (um)  Last x (um)  Pitch (um)  y extent (um)
@@ -191,10 +202,11 @@ same net. The assumed chip grid runs east-west with one VDD and one VSS
 strap every 200 um, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
 from the die's lower edge. The feed points are written by
 ``scripts/power_feeds.tcl`` from the database into
-``signoff/power_feeds.toml``. On run 009's final database the script gives
+``signoff/power_feeds.toml``. On run 012's final database the script gives
 432 points on each net, where 16 chip straps of the net cross its 27
-TopMetal1 straps (VDD at y = 50 to 3,050 um, VSS at y = 150 to 3,150 um). A
-chip grid with a wider pitch than 200 um needs the analysis again. The
+TopMetal1 straps (VDD at y = 50 to 3,050 um, VSS at y = 150 to 3,150 um).
+These are the same points as on run 009's database. A chip grid with a wider
+pitch than 200 um needs the analysis again. The
 results of the ir check are listed below.
 
 ===  ==========  =========  =========  ====================
@@ -257,11 +269,11 @@ The budgets of the data ports count from the mean arrival of the port's clock
 at the block's registers, at every corner. For a port timed against a
 neighbour's registers, the chip's tree must therefore reach the ``clk`` pin
 earlier than the neighbour's registers by the block's mean insertion delay at
-each corner. The slow and fast figures below differ by a factor of 2.1 to
-2.3, so the balance must hold at both corners.
+each corner. The slow and fast figures below differ by a factor of 2.2 to
+2.4, so the balance must hold at both corners.
 
 The insertion delays from each clock pin are listed below. They were measured
-by ``scripts/integration_figures.tcl`` on run 009's final database with the
+by ``scripts/integration_figures.tcl`` on run 012's final database with the
 final stage's extraction at each corner, each corner in an OpenROAD run of its
 own (``CORNER=slow`` and ``CORNER=fast``), under the functional constraints.
 Late arrivals carry the 5% late derate and early ones the 5% early derate.
@@ -271,18 +283,18 @@ dual-port SRAMs.
 ========  ======  ========  ======  =====  ========  =========  ========
 Clock     Corner  Sinks     Derate  Pins   Min (ns)  Mean (ns)  Max (ns)
 ========  ======  ========  ======  =====  ========  =========  ========
-core_clk  slow    register  late    13584  4.409     4.783      6.159
-core_clk  slow    register  early   13584  3.896     4.233      5.464
-core_clk  slow    sram      late    10     3.165     3.543      3.777
-core_clk  slow    sram      early   10     2.814     3.151      3.356
-ring_clk  slow    register  late    158    0.599     0.620      0.642
-ring_clk  slow    register  early   158    0.519     0.537      0.555
-core_clk  fast    register  late    13584  2.077     2.238      2.975
-core_clk  fast    register  early   13584  1.818     1.954      2.612
-core_clk  fast    sram      late    10     1.506     1.710      1.788
-core_clk  fast    sram      early   10     1.326     1.507      1.581
-ring_clk  fast    register  late    158    0.245     0.269      0.294
-ring_clk  fast    register  early   158    0.210     0.228      0.248
+core_clk  slow    register  late    13648  3.592     4.119      4.660
+core_clk  slow    register  early   13648  3.173     3.651      4.133
+core_clk  slow    sram      late    10     2.543     2.851      3.087
+core_clk  slow    sram      early   10     2.264     2.535      2.742
+ring_clk  slow    register  late    158    0.615     0.621      0.627
+ring_clk  slow    register  early   158    0.533     0.539      0.543
+core_clk  fast    register  late    13648  1.616     1.844      2.074
+core_clk  fast    register  early   13648  1.411     1.619      1.818
+core_clk  fast    sram      late    10     1.187     1.287      1.376
+core_clk  fast    sram      early   10     1.050     1.135      1.211
+ring_clk  fast    register  late    158    0.253     0.260      0.266
+ring_clk  fast    register  early   158    0.217     0.222      0.226
 ========  ======  ========  ======  =====  ========  =========  ========
 
 The port budgets count from the mean arrival that the sign-off command's
@@ -300,21 +312,22 @@ ring_clk  typical   0.363      35              0.008
 ring_clk  fast      0.241      35              0.008
 ========  ========  =========  ==============  ========================
 
-The sign-off mean of ``core_clk`` is not the register mean of the previous
-table (4.289 ns against 4.233 ns early and 4.783 ns late at the slow corner,
-1.888 ns against 1.954 and 2.238 ns at the fast corner). The two
-measurements have not been reconciled, and the port budgets use the sign-off
-figure.
+In run 009 the sign-off mean of ``core_clk`` was not the register mean of
+that run's clock table (4.289 ns against 4.233 ns early and 4.783 ns late at
+the slow corner, 1.888 ns against 1.954 and 2.238 ns at the fast corner).
+The two measurements have not been reconciled, and the port budgets use the
+sign-off figure.
 
 The SRAM clock pins are given an early arrival on purpose, which covers the
 hold requirement of the SRAM inputs (Reverse-Link Demodulator Specification,
 section 11.2). They do not affect the ports. The register sinks of
-``core_clk`` spread 1.750 ns at the slow corner with the late derate, against
-0.964 ns in run 005. At run 009's tree stage the registers behind the
-finger-state and H-ARQ capture gates came 0.5 to 0.7 ns after the ungated
-mean, because each gate hangs at a leaf of the register tree (Run 009: Field
-Clock Gates, Lane Region at Placement, section Clock tree). The spread is
-open (section 9), and the release's figures will differ.
+``core_clk`` spread 1.068 ns at the slow corner with the late derate, against
+1.750 ns in run 009 and 0.964 ns in run 005. In run 009 the registers behind
+the finger-state and H-ARQ capture gates came 0.5 to 0.7 ns after the
+ungated mean at the tree stage, because each gate hangs at a leaf of the
+register tree (Run 009: Field Clock Gates, Lane Region at Placement, section
+Clock tree). The spread of run 012 was not broken down by gate. The spread
+is open (section 9).
 
 3.3 Ring clock crossing
 -----------------------
@@ -416,8 +429,8 @@ budget of 10 ns, against the same mean clock arrival as the data ports. In
 functional mode the chain pins switch as well and are timed with the
 pass-through budget of 4.6 ns.
 
-The eight chains of run 009 are listed below. The table was printed by
-``scripts/integration_figures.tcl`` on run 009's final database, which
+The eight chains of run 012 are listed below. The table was printed by
+``scripts/integration_figures.tcl`` on run 012's final database, which
 follows each chain from ``scan_in`` to ``scan_out`` through the scan inputs
 and the buffers that repair put on the way. The positions are the x of the
 pins on the south edge.
@@ -425,20 +438,21 @@ pins on the south edge.
 =====  =========  =====  ====================  ==============  ===============
 Chain  Clock pin  Flops  Buffers on the chain  scan_in x (um)  scan_out x (um)
 =====  =========  =====  ====================  ==============  ===============
-0      clk        1940   106                   174.72          176.16
-1      clk        1942   236                   459.84          461.28
-2      clk        1940   141                   744.96          746.40
-3      clk        1940   141                   1064.64         1066.08
-4      clk        1941   304                   1290.72         1292.16
-5      clk        1941   314                   1575.84         1577.28
-6      clk        1940   139                   1860.96         1862.40
+0      clk        1949   107                   174.72          176.16
+1      clk        1951   132                   459.84          461.28
+2      clk        1949   93                    744.96          746.40
+3      clk        1950   128                   1064.64         1066.08
+4      clk        1949   265                   1290.72         1292.16
+5      clk        1951   303                   1575.84         1577.28
+6      clk        1949   147                   1860.96         1862.40
 7      ring_clk   158    3                     714.72          716.16
 =====  =========  =====  ====================  ==============  ===============
 
-The 13,742 flops agree with the scan shift simulation
-(``scripts/scan_shift_sim``) on run 009's final database, which shifted
-through all eight chains and passed. A load of the longest chain takes 1,942
-shift cycles. No chain ends on the first stage of a synchronizer. The SRAMs are not
+The 13,806 flops agree with the scan shift simulation
+(``scripts/scan_shift_sim``) of the project's own checks on run 012's final
+database, which shifted through all eight chains and passed. Run 009 had
+13,742 flops. A load of the longest chain takes 1,951 shift cycles. No chain ends on the
+first stage of a synchronizer. The SRAMs are not
 in the chains, and their BIST pins are tied off.
 
 Only the ``func`` and ``shift`` modes are constrained. A capture cycle, with
@@ -453,7 +467,7 @@ no ATPG pattern set or fault coverage figure exists in this version.
 on the east pins in cycle ``n`` is present on the west pins in cycle ``n+2``.
 Both data stages are clocked through clock gates enabled by their valid, so
 while ``txbus_out_valid`` is low ``txbus_out_data`` holds the last word that
-passed with valid high. The pins of run 009 are summarized below.
+passed with valid high. The pins of run 012 are summarized below.
 
 =============================  ====  ==================  ==========
 Pins                           Edge  Position y (um)     Budget (ns)
@@ -465,29 +479,41 @@ Pins                           Edge  Position y (um)     Budget (ns)
 =============================  ====  ==================  ==========
 
 The specification places the first stage at the east pins and the second at
-the west pins. In run 009 the placer put both data stages side by side next
-to the east pins, south of the H-ARQ SRAMs and 42 to 438 um from the east
-edge, and only the output valid flop at the west pins. Each
-``txbus_out_data`` bit therefore runs at least 1,601 um from its flop to the
-west edge, against 1,231 um in run 005. The flops of run 009 are listed
-below, printed by ``scripts/integration_figures.tcl`` on its final database
-(lower left corners of the cells).
+the west pins. In run 012, as in run 009, the placer put both data stages
+side by side next to the east pins, south of the H-ARQ SRAMs and 47 to 394 um
+from the east edge, and only the output valid flop at the west pins. Each
+``txbus_out_data`` bit therefore runs at least 1,644 um from its flop to the
+west edge, against 1,601 um in run 009 and 1,231 um in run 005. The flops of
+run 012 are listed below, printed by ``scripts/integration_figures.tcl`` on
+its final database (lower left corners of the cells).
 
 ==========  =====  ==================  ================
 Stage       Flops  x (um)              y (um)
 ==========  =====  ==================  ================
-East data   128    1599.84 to 1982.88  294.84 to 461.16
-East valid  1      1588.80             449.82
-West data   128    1601.28 to 1996.32  306.18 to 483.84
-West valid  1      20.64               676.62
+East data   128    1648.32 to 1982.40  294.84 to 506.52
+East valid  1      1625.76             430.92
+West data   128    1644.00 to 1991.04  294.84 to 555.66
+West valid  1      20.16               899.64
 ==========  =====  ==================  ================
 
 Run 009's sign-off run found no port that meets logic without a buffer of
-its own, so no port drives a flop directly. In the final stage of run 009
-the flow's own timing gave the pass-through a worst setup slack of
-+1.414 ns into the east stage and +1.884 ns from the west stage to its pin
-at the slow corner. The worst hold slack over all endpoints at the fast
-corner was +0.021 ns.
+its own, so no port drives a flop directly.
+
+The worst slack of each part of the pass-through is listed below. It was
+printed by ``scripts/integration_figures.tcl`` with ``CORNER=slow`` and
+``CORNER=fast`` on run 012's final database, with the final stage's
+extraction and the functional constraints.
+
+==================  ================  ===============  ================  ===============
+Segment             Setup, slow (ns)  Hold, slow (ns)  Setup, fast (ns)  Hold, fast (ns)
+==================  ================  ===============  ================  ===============
+Pins to east stage  +1.264            +1.095           +3.087            +0.343
+East to west stage  +6.449            +0.391           +8.034            +0.124
+West stage to pins  +2.968            +0.491           +3.869            +0.148
+==================  ================  ===============  ================  ===============
+
+In run 009 the flow's own timing gave +1.414 ns into the east stage and
++1.884 ns from the west stage to its pins at the slow corner.
 
 The data flops have no reset, so ``txbus_out_data`` is unknown after power-up
 until the first word has passed. The valid flops are cleared by the core
@@ -529,22 +555,28 @@ The slow views use the cells at 1.08 V and 125 C and the SRAMs at 1.08 V and
 125 C. The fast views use the cells at 1.32 V and -40 C and the SRAMs at
 1.32 V and -55 C, the closest pair in the kit.
 
-The views of run 009 were built by ``make views`` on its final database, and
+The views of run 012 were built by ``make views`` on its final database, and
 the checks of that target passed. Their results are listed below as the
 checks' logs give them.
 
 =========  ===========================================================  ======
-Check      Result on run 009's views                                    Status
+Check      Result on run 012's views                                    Status
 =========  ===========================================================  ======
 Physical   LEF of 2,038.08 x 3,262.14 um with 488 pins, 27 straps of    pass
            each supply, obstructions on Metal1 to TopMetal1
 GDS        Top cell ``rld_top``, 2,038.08 x 3,262.14 um                 pass
 Timing     Power netlist, SPEF and stand-alone SDC give the project's   pass
            own slack in both modes at both corners (func setup
-           -0.5985 ns slow, hold +0.0208 ns fast)
+           +0.1588 ns slow, hold +0.0333 ns fast)
 Logical    Netlist, SDC and both Liberty views read together, 662 arcs  pass
            for 486 signal ports
 =========  ===========================================================  ======
+
+At the slow corner the timing check agrees with the final stage of the flow
+(setup +0.159 ns, hold +0.256 ns). At the fast corner it gives setup
++3.168 ns and hold +0.033 ns, where the final stage gave +3.087 ns and
++0.081 ns on the same netlist and SPEF. The difference has not been traced,
+so the lower hold figure should be assumed.
 
 7.1 Liberty against the netlist
 -------------------------------
@@ -553,42 +585,44 @@ The timing models were compared with the block's own timing on one port
 path of each kind by ``scripts/compare_models.tcl``, the script of ``make
 model-check``, with both sides under the model's conditions: no port budget,
 derate or uncertainty, ideal drivers and a 15 fF output load. The figures
-below come from run 009's views, on which the script was run directly at each
+below come from run 012's views, on which the script was run directly at each
 corner. The difference is the model minus the power netlist with its SPEF.
 
 ======  ========  ===================  ==============  ======  =======  ======
 Corner  Clock     Check                Port            Model   Netlist  Diff
 ======  ========  ===================  ==============  ======  =======  ======
-slow    core_clk  setup at input       ant_data[0]     -2.472  -2.472   0.000
-slow    core_clk  hold at input        ant_data[0]     2.675   2.675    0.000
-slow    core_clk  clock to output max  soft_valid      5.897   5.912    -0.015
-slow    core_clk  clock to output min  soft_valid      5.897   5.707    +0.190
-slow    ring_clk  setup at input       ring_in_valid   0.777   0.777    0.000
-slow    ring_clk  hold at input        ring_in_valid   -0.549  -0.549   0.000
-slow    ring_clk  clock to output max  ring_out_valid  0.954   0.999    -0.045
-slow    ring_clk  clock to output min  ring_out_valid  0.954   0.961    -0.008
-fast    core_clk  setup at input       ant_data[0]     -1.271  -1.271   0.000
-fast    core_clk  hold at input        ant_data[0]     1.374   1.374    0.000
-fast    core_clk  clock to output max  soft_valid      2.658   2.663    -0.005
-fast    core_clk  clock to output min  soft_valid      2.658   2.560    +0.098
-fast    ring_clk  setup at input       ring_in_valid   0.288   0.288    0.000
-fast    ring_clk  hold at input        ring_in_valid   -0.197  -0.197   0.000
-fast    ring_clk  clock to output max  ring_out_valid  0.426   0.441    -0.015
-fast    ring_clk  clock to output min  ring_out_valid  0.426   0.420    +0.005
+slow    core_clk  setup at input       ant_data[0]     -2.748  -2.748   0.000
+slow    core_clk  hold at input        ant_data[0]     2.931   2.931    0.000
+slow    core_clk  clock to output max  soft_valid      5.784   5.797    -0.014
+slow    core_clk  clock to output min  soft_valid      5.784   5.565    +0.218
+slow    ring_clk  setup at input       ring_in_valid   0.770   0.770    0.000
+slow    ring_clk  hold at input        ring_in_valid   -0.526  -0.526   0.000
+slow    ring_clk  clock to output max  ring_out_valid  0.939   0.953    -0.013
+slow    ring_clk  clock to output min  ring_out_valid  0.939   0.920    +0.019
+fast    core_clk  setup at input       ant_data[0]     -1.302  -1.302   0.000
+fast    core_clk  hold at input        ant_data[0]     1.386   1.386    0.000
+fast    core_clk  clock to output max  soft_valid      2.461   2.465    -0.005
+fast    core_clk  clock to output min  soft_valid      2.461   2.360    +0.101
+fast    ring_clk  setup at input       ring_in_valid   0.298   0.298    0.000
+fast    ring_clk  hold at input        ring_in_valid   -0.204  -0.204   0.000
+fast    ring_clk  clock to output max  ring_out_valid  0.399   0.403    -0.005
+fast    ring_clk  clock to output min  ring_out_valid  0.399   0.388    +0.011
 ======  ========  ===================  ==============  ======  =======  ======
 
 Setup and hold at the inputs agree. A model holds one clock-to-output value,
-the late one, so against the early path it is 0.190 ns late at the slow
-corner and 0.098 ns at the fast corner. A chip-level hold check on the
-block's outputs therefore sees up to 0.190 ns of margin that the block does
-not have.
+the late one, so against the early path it is 0.218 ns late at the slow
+corner and 0.101 ns at the fast corner (0.190 and 0.098 ns in run 009). A
+chip-level hold check on the block's outputs therefore sees up to 0.218 ns of
+margin that the block does not have.
 
 The models carry no derate or uncertainty, and VDD and VSS appear in run
-009's models as plain input pins of no capacitance, not as power pins. The output arcs count the output pin's own
-capacitance in the load, so a chip tool that leaves it out reads them low.
-Interpolated once in run 009's tables at 15 fF, this is up to 0.140 ns at the
-slow corner and 0.046 ns at the fast corner, both on ``mac_res_data[5]``,
-whose pin capacitance is 31.6 fF (slow) and 24.8 fF (fast). The max rows
+012's models as plain input pins of no capacitance, not as power pins. The
+output arcs count the output pin's own capacitance in the load, so a chip
+tool that leaves it out reads them low. Interpolated once in run 012's tables
+at 15 fF, this is up to 0.135 ns at the slow corner and 0.046 ns at the fast
+corner, both on ``mac_res_data[7]``, whose pin capacitance is 31.8 fF (slow)
+and 25.0 fF (fast). Run 009's tables gave 0.140 and 0.046 ns on
+``mac_res_data[5]``. The max rows
 of the table show the same effect on ``soft_valid`` and ``ring_out_valid``.
 
 8 Checks
@@ -722,7 +756,7 @@ ECO rounds                  One round, a second stopped with       One round, 0 
 Mutants that no port-level test can expose are listed with the run table in
 the runs folder. Three items follow from this document and are open as well:
 the placement of the pass-through stages at their pins (section 6), the
-early clock-to-output of the Liberty views, up to 0.190 ns under the model
+early clock-to-output of the Liberty views, up to 0.218 ns under the model
 (section 7.1), and the two figures of the mean clock arrival (section 3.2).
 The chip grid's pitch of 200 um is an assumption of section 2.1. All
 coordinates are printed again on the release database.
