@@ -33,10 +33,13 @@ comparison was run with ``scripts/compare_models.tcl`` of the same commit. A
 figure is the flow's own unless a sign-off run is named. Figures of runs 005
 and 009 are given only for comparison and are marked as such.
 
-The static IR drop, the power, the checks and the open items (sections 2.1,
-3.2, 3.3, 8 and 9) still come from run 009's sign-off run on the database of
-commit ``da8bc5e``, made at commit ``a43916b``. Its verdict is FAIL, so this
-version describes a block that is not yet released (section 9).
+The static IR drop, the power, the sign-off clock figures, the checks and
+the open items come from run 012's sign-off run, ``signoff run
+signoff/rld.toml -j 7 --record`` in both modes on that database at commit
+``0d80680``. Its verdict is SIGNOFF FAIL. The one failed item is a row of
+that commit's pending list under which nothing fails any more, and the slew
+misses are open on the same list (section 9), so this version describes a
+block that is not yet released.
 
 1.1 Outline
 -----------
@@ -54,10 +57,11 @@ Core  1997.76     3224.34      20.16, 18.90
 
 This is the outline frozen with the RTL. It holds the routed area of run 005
 at 53% utilization as a 1.6:1 rectangle with its long side north-south.
-Run 012 fills it to 53.21%, standard cells and SRAMs over the core, as
-``scripts/check_layout_targets.tcl`` gives it on the final database in the
-project's own checks (``scripts/run_own_checks.sh``). That check allows at
-most 53%, so it fails. Run 009's sign-off run gave 53.06%. The tables of
+Run 012 fills it to 53.21%, standard cells and SRAMs over the core, both in
+its sign-off run and in ``scripts/check_layout_targets.tcl`` of the
+project's own checks (``scripts/run_own_checks.sh``) on the final database.
+That check allows at most 53%, so it fails. Run 009's sign-off run gave
+53.06%. The tables of
 sections 1.2, 2, 5 and 6 are printed by the script with the command below, in
 which ``INPUT_DB`` named run 012's final database. With ``CORNER=slow`` or
 ``CORNER=fast`` it prints instead the clock table of section 3.2 and the
@@ -70,7 +74,7 @@ pass-through slack of section 6 for that corner.
 
 The block uses Metal1 to TopMetal1. TopMetal2 over the block is left to the
 chip's power grid. The abstract LEF of run 012 has obstructions on Metal1 to
-TopMetal1 and no shape above TopMetal1. Run 009's sign-off routing check
+TopMetal1 and no shape above TopMetal1, and run 012's sign-off routing check
 found no signal or supply net of the block above TopMetal1.
 
 1.2 Pins
@@ -194,7 +198,7 @@ and VSS, counted from its TopMetal1 pins to the cells. The drop of the chip's
 grid down to those pins adds to it, so the chip's own budget must leave room
 for the block's 3% on each rail.
 
-Run 009's sign-off run analysed the drop at the typical corner (1.20 V) with
+Run 012's sign-off run analysed the drop at the typical corner (1.20 V) with
 the power of the functional workload run of the testbench on the final
 netlist and extracted parasitics. Each net is fed only where the chip's
 TopMetal2 straps are assumed to cross the block's TopMetal1 straps of the
@@ -206,38 +210,41 @@ from the die's lower edge. The feed points are written by
 432 points on each net, where 16 chip straps of the net cross its 27
 TopMetal1 straps (VDD at y = 50 to 3,050 um, VSS at y = 150 to 3,150 um).
 These are the same points as on run 009's database. A chip grid with a wider
-pitch than 200 um needs the analysis again. The
-results of the ir check are listed below.
+pitch than 200 um needs the analysis again. The results of the ir check are
+listed below.
 
 ===  ==========  =========  =========  ====================
 Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
 ===  ==========  =========  =========  ====================
-VDD  2.24        0.187      3          1211.76, 2690.85
-VSS  0.988       0.082      3          1195.18, 2694.85
+VDD  1.04        0.087      3          1069.20, 937.95
+VSS  0.901       0.075      3          635.76, 1856.37
 ===  ==========  =========  =========  ====================
 
-Both worst points lie in the clock tree just west of the H-ARQ SRAM strip.
-With the same grid's feeds, run 005's database gave 1.36 mV on VDD and
-2.06 mV on VSS, and with each strap fed along its whole length 1.34 and
-2.03 mV, so most of the drop lies below TopMetal1.
+Both worst points lie on buffers of the ``core_clk`` tree, the VDD point just
+south-west of the H-ARQ SRAM strip and the VSS point just north of the
+window SRAMs. Run 009 gave 2.24 mV on VDD and 0.988 mV on VSS, both in the
+clock tree just west of the H-ARQ SRAM strip. With the same grid's feeds,
+run 005's database gave 1.36 mV on VDD and 2.06 mV on VSS, and with each
+strap fed along its whole length 1.34 and 2.03 mV, so most of the drop lies
+below TopMetal1.
 
-The power of the same analysis, from run 009's sign-off run, is listed below
-by group. It covers the workload run of 1,874,838 ns at the typical corner,
+The power of the same analysis, from run 012's sign-off run, is listed below
+by group. It covers the workload run of 1,875,688 ns at the typical corner,
 without glitch power.
 
 =============  ==========
 Group          Power (mW)
 =============  ==========
-Sequential     41.52
-Combinational  7.62
-Clock          51.90
+Sequential     42.09
+Combinational  7.01
+Clock          52.68
 SRAM macros    1.53
-Total          102.58
+Total          103.30
 =============  ==========
 
-Of the total, 79.00 mW is internal, 23.55 mW switching and 0.03 mW leakage
-power. The SRAM figure rests on the kit's scalar power values (section 8.2),
-so it is an estimate.
+Of the total, 79.85 mW is internal, 23.42 mW switching and 0.03 mW leakage
+power. Run 009 gave 102.58 mW. The SRAM figure rests on the kit's scalar
+power values (section 8.2), so it is an estimate.
 
 3 Clocks
 ========
@@ -298,25 +305,29 @@ ring_clk  fast    register  early   158    0.217     0.222      0.226
 ========  ======  ========  ======  =====  ========  =========  ========
 
 The port budgets count from the mean arrival that the sign-off command's
-procedures find. Run 009's sign-off clocks check gives it below, with the
+procedures find. Run 012's sign-off clocks check gives it below, with the
 port register farthest from it.
 
 ========  ========  =========  ==============  ========================
 Clock     Corner    Mean (ns)  Port registers  Farthest from mean (ns)
 ========  ========  =========  ==============  ========================
-core_clk  slow      4.289      467             0.340
-core_clk  typical   2.733      467             0.195
-core_clk  fast      1.888      467             0.137
-ring_clk  slow      0.572      35              0.008
-ring_clk  typical   0.363      35              0.008
-ring_clk  fast      0.241      35              0.008
+core_clk  slow      3.887      467             0.369
+core_clk  typical   2.489      467             0.226
+core_clk  fast      1.733      467             0.167
+ring_clk  slow      0.581      35              0.005
+ring_clk  typical   0.367      35              0.006
+ring_clk  fast      0.241      35              0.006
 ========  ========  =========  ==============  ========================
 
-In run 009 the sign-off mean of ``core_clk`` was not the register mean of
-that run's clock table (4.289 ns against 4.233 ns early and 4.783 ns late at
-the slow corner, 1.888 ns against 1.954 and 2.238 ns at the fast corner).
-The two measurements have not been reconciled, and the port budgets use the
-sign-off figure.
+The farthest port register of ``core_clk`` is in the pass-through's west
+stage (``u_passthru.txbus_out_data[38]``), which arrives early at every
+corner. The sign-off mean of ``core_clk`` lies between the early and late
+register means of the previous table (3.887 ns against 3.651 and 4.119 ns at
+the slow corner, 1.733 ns against 1.619 and 1.844 ns at the fast corner),
+and within 0.002 ns of the mean that the flow's final stage reports. In run
+009 it did not lie between them at the fast corner (1.888 ns against 1.954
+and 2.238 ns). The methods have not been reconciled, and the port budgets
+use the sign-off figure.
 
 The SRAM clock pins are given an early arrival on purpose, which covers the
 hold requirement of the SRAM inputs (Reverse-Link Demodulator Specification,
@@ -353,7 +364,7 @@ may still sample it. One access takes about six ring cycles. Inside the
 block, every path between the two clocks is bounded to one core period
 (9.2477 ns) without clock latency and has no hold check. These paths need no
 constraint at chip level beyond treating ``clk`` and ``ring_clk`` as
-asynchronous. The sign-off crossings check of run 009 passed 8 of 8 items. It
+asynchronous. The sign-off crossings check of run 012 passed 8 of 8 items. It
 checks structure only, and the stability of the held words rests on the
 testbench.
 
@@ -451,9 +462,9 @@ Chain  Clock pin  Flops  Buffers on the chain  scan_in x (um)  scan_out x (um)
 The 13,806 flops agree with the scan shift simulation
 (``scripts/scan_shift_sim``) of the project's own checks on run 012's final
 database, which shifted through all eight chains and passed. Run 009 had
-13,742 flops. A load of the longest chain takes 1,951 shift cycles. No chain ends on the
-first stage of a synchronizer. The SRAMs are not
-in the chains, and their BIST pins are tied off.
+13,742 flops. A load of the longest chain takes 1,951 shift cycles. No chain
+ends on the first stage of a synchronizer. The SRAMs are not in the chains,
+and their BIST pins are tied off.
 
 Only the ``func`` and ``shift`` modes are constrained. A capture cycle, with
 ``scan_en`` low and ``test_mode`` high, is not timed as a mode of its own, and
@@ -496,7 +507,7 @@ West data   128    1644.00 to 1991.04  294.84 to 555.66
 West valid  1      20.16               899.64
 ==========  =====  ==================  ================
 
-Run 009's sign-off run found no port that meets logic without a buffer of
+Run 012's sign-off run found no port that meets logic without a buffer of
 its own, so no port drives a flop directly.
 
 The worst slack of each part of the pass-through is listed below. It was
@@ -512,6 +523,9 @@ East to west stage  +6.449            +0.391           +8.034            +0.124
 West stage to pins  +2.968            +0.491           +3.869            +0.148
 ==================  ================  ===============  ================  ===============
 
+Run 012's sign-off slack check reads the west stage to its pins lower, at
++2.768 ns at the slow corner (``txbus_out_data[17]``), which is the block's
+worst output setup slack. The difference from the table has not been traced.
 In run 009 the flow's own timing gave +1.414 ns into the east stage and
 +1.884 ns from the west stage to its pins at the slow corner.
 
@@ -575,8 +589,9 @@ Logical    Netlist, SDC and both Liberty views read together, 662 arcs  pass
 At the slow corner the timing check agrees with the final stage of the flow
 (setup +0.159 ns, hold +0.256 ns). At the fast corner it gives setup
 +3.168 ns and hold +0.033 ns, where the final stage gave +3.087 ns and
-+0.081 ns on the same netlist and SPEF. The difference has not been traced,
-so the lower hold figure should be assumed.
++0.081 ns on the same netlist and SPEF, and run 012's sign-off run gave
++3.222 ns and +0.084 ns. The difference has not been traced, so the lower
+hold figure should be assumed.
 
 7.1 Liberty against the netlist
 -------------------------------
@@ -631,26 +646,28 @@ of the table show the same effect on ``soft_valid`` and ``ring_out_valid``.
 8.1 What was checked
 --------------------
 
-Run 009's sign-off run checked the final database, GDS and netlists in both
+Run 012's sign-off run checked the final database, GDS and netlists in both
 modes and ended SIGNOFF FAIL. The checks that bear on the views are listed
 below with their results. A status is the check's own, and open means that
 every failed item is on the pending list.
 
 ==============  =======================================================  ======  ===========================
-Check           Compares                                                 Status  Run 009
+Check           Compares                                                 Status  Run 012
 ==============  =======================================================  ======  ===========================
 drc             GDS against the kit's KLayout deck                       pass    3 of 3 items, 862 rules
 lvs             GDS extracted against the database, pin by pin           pass    11 of 11
 routing         Wires against the technology LEF's rules, opens, shorts  pass    6 of 6
-antenna         Wires against the technology LEF's antenna rules         fail    1 of 2, no net over a
-                                                                                 rule (section 9)
+antenna         Wires against the technology LEF's antenna rules         pass    1 of 1, no net over a
+                                                                                 rule
 equiv           Final netlist against the synthesized netlist            pass    6 of 6
-rtl             Final netlist against the RTL, register by register      fail    6 of 7, every register
-                                                                                 equal (section 9)
+rtl             Final netlist against the RTL, register by register      pass    6 of 6, every register
+                                                                                 equal
 gatesim         Testbench on the synthesized and the final netlist       pass    24 of 24
-slack           Setup and hold, three corners, extracted, both modes     fail    29 of 36 (section 9)
-electrical      Slew, capacitance, fanout, a buffer at each port         fail    11 of 20 (section 9)
-clocks          Built trees, clock slew, port registers near the mean    open    14 of 16, clock slew
+slack           Setup and hold, three corners, extracted, both modes     pass    36 of 36
+electrical      Slew, capacitance, fanout, a buffer at each port         open    13 of 19, slew
+                                                                                 (section 9)
+clocks          Built trees, clock slew, port registers near the mean    fail    16 of 17, a pending row
+                                                                                 (section 9)
 crossings       Synchronizers of every crossing, final netlist           pass    8 of 8
 sdc             Constraints against the locked limits                    pass    21 of 21
 parasitics      Every loaded net annotated at every corner               pass    3 of 3
@@ -662,7 +679,9 @@ The other checks of the run passed: lock, rebuilt, design, size, bench,
 coverage, mutants, structure, placement, power, corners, constrained,
 exceptions and goals. The checks frozen, levels, faults and record had
 nothing to judge. The bench check measured 96 tap-chips a chip and a worst
-ACK latency of 34 cycles, and the mutant check caught 27 of 30 mutants.
+ACK latency of 34 cycles, and the mutant check caught 27 of 30 mutants and
+19 of 20 in control logic. In run 009's sign-off run ``rtl``, ``antenna``,
+``slack`` and ``electrical`` failed and ``clocks`` was open.
 
 The SDC that these checks read is the project's own, which sources the
 sign-off command's procedures for the mean clock arrival. The stand-alone SDC,
@@ -672,7 +691,7 @@ views`` and by the comparison of section 7.1.
 8.2 What was not checked
 ------------------------
 
-The following were not checked in run 009's sign-off run, and figures that
+The following were not checked in run 012's sign-off run, and figures that
 rest on them are estimates.
 
 * The kit's density rules, because the drc check reported that density was
@@ -700,63 +719,66 @@ rest on them are estimates.
 9 Open Items
 ============
 
-The block is not signed off. Run 009's sign-off run ended SIGNOFF FAIL, with
-25 checks passed, ``rtl``, ``antenna``, ``slack`` and ``electrical`` failed,
-``clocks`` open, and ``frozen``, ``levels``, ``faults`` and ``record`` not
-applicable.
+The block is not signed off. Run 012's sign-off run ended SIGNOFF FAIL, with
+28 checks passed, ``clocks`` failed, ``electrical`` open, and ``frozen``,
+``levels``, ``faults`` and ``record`` not applicable.
 
-The failures of ``rtl`` and ``antenna`` and the ``port_buffers`` item of
-``electrical`` come from the pending list of commit ``da8bc5e``, which still
-held rows for them. The check fails a row under which nothing fails, while
-their own items passed: every register proved equal to the RTL, no net
-breaks an antenna rule, and no port meets logic without a buffer. These rows
-are no longer in the pending list. ``slack`` fails on hold at the slow and
-typical corners, which has no pending row, and on setup at the slow corner
-and hold at the fast corner, which have. ``electrical`` misses slew and
-capacitance at the slow and typical corners, which have pending rows.
+``clocks`` fails on one item alone. The pending list of commit ``0d80680``
+still holds the row ``rld:clocks:slew/*/typ_1p20V_25C`` for the clock slew at
+the typical corner, and the check fails a row under which nothing fails. Its
+own items passed, with a worst clock slew of 89.98 ps against 150 ps and
+every port register within 0.369 ns of the mean arrival. The ECO found no
+clock pin over 150 ps at the slow corner before its first round, so the
+clock-pin repair of ``959a0bf`` had no pin to buffer. ``electrical`` misses
+slew at all three corners in both modes, under the pending row
+``rld:electrical:slew/*``. Capacitance, fanout and the port buffers pass, and
+``slack`` passes in both modes at every corner.
 
-The open items are listed below with their state at runs 005 and 009. Each
+The open items are listed below with their state at runs 009 and 012. Each
 figure comes from the run's sign-off run unless a stage is named.
 
-==========================  =====================================  =============================================
-Item                        Run 005                                Run 009
-==========================  =====================================  =============================================
-Setup, slow corner          -1.381 ns, 109 of 27,724 endpoints,    -0.385 ns, 11 of 28,188 endpoints, -1.373 ns
-                            detours in the finger-state file's     in all, on the finger-state file's read
-                            region                                 decode from ``u_lane0.s2_ctx[4]``. After the
-                                                                   ECO -0.598 ns by the flow's own timing
-Hold                        -0.016 ns at the fast corner on 2      -0.167 ns slow, -0.107 ns typical and
-                            decoder endpoints                      -0.108 ns fast, on 12 or 13 endpoints. The
-                                                                   five worst at each corner are scan inputs
-                                                                   fed by flops of the decoder's gated RRI
-                                                                   bins (``u_harq.capture_i[9]``). After the
-                                                                   ECO +0.073 ns slow and +0.021 ns fast by
-                                                                   the flow's own timing
-Slew and capacitance        112 pins over slew, 38 over            26 pins over slew at the slow corner (worst
-                            capacitance (slow)                     0.842 ns against 0.595 ns at an SRAM data
-                                                                   input) and 2 at the typical corner. 7 pins
-                                                                   over capacitance at the slow corner (worst
-                                                                   377.6 fF against 300 fF) and 2 at the
-                                                                   typical corner. None at the fast corner
-Buffer at each port         76 ports meet logic directly           Passes, 0 ports
-Antenna                     106 nets                               Passes, 0 nets
-Clock slew, typical corner  233.67 ps at 11 register clock pins    239.36 ps at 1 of 13,742 clock pins
-                            (at most 150)                          (``u_window1.rd_data[4]``)
-RTL proof                   32 ``u_regs.core_rdata`` registers     Passes, 13,925 of 13,925 registers
-                            through a register recoded by FSM
-                            extraction
-core_clk spread             0.637 ns at global route               1.659 ns after the ECO (flow's own),
-                                                                   1.750 ns with the late derate (section 3.2)
-Outline                     Trial outline, die 2,060.16 x          Frozen outline, die 2,038.08 x 3,262.14 um,
-                            3,296.16 um                            53.06% utilization
-ECO rounds                  One round, a second stopped with       One round, 0 routing violations and 66
-                            GRT-0703                               electrical violations left (flow's own)
-==========================  =====================================  =============================================
+==========================  =============================================  =============================================
+Item                        Run 009                                        Run 012
+==========================  =============================================  =============================================
+Setup, slow corner          -0.385 ns, 11 of 28,188 endpoints, -1.373 ns   Met, +0.360 ns, from ``u_harq.stream_qpsk``
+                            in all, on the finger-state file's read        to the write enable of ``u_harq3``'s SRAM.
+                            decode from ``u_lane0.s2_ctx[4]``. After the   After the ECO +0.159 ns by the flow's own
+                            ECO -0.598 ns by the flow's own timing         timing
+Hold                        -0.167 ns slow, -0.107 ns typical and          Met, +0.084 ns fast (``ant_data[9]`` into
+                            -0.108 ns fast, on 12 or 13 endpoints. The     ``u_sample_in.data_q[9]``), +0.181 ns
+                            five worst at each corner are scan inputs      typical and +0.315 ns slow
+                            fed by flops of the decoder's gated RRI
+                            bins (``u_harq.capture_i[9]``). After the
+                            ECO +0.073 ns slow and +0.021 ns fast by
+                            the flow's own timing
+Slew and capacitance        26 pins over slew at the slow corner (worst    8 pins over slew at the slow corner, all
+                            0.842 ns against 0.595 ns at an SRAM data      SRAM address or data inputs (worst 0.667 ns
+                            input) and 2 at the typical corner. 7 pins     against 0.595 ns at
+                            over capacitance at the slow corner (worst     ``u_window0.u_sram/B_ADDR[5]``). 1 pin at
+                            377.6 fF against 300 fF) and 2 at the          the typical corner and 1 at the fast corner
+                            typical corner. None at the fast corner        (``u_harq1.u_sram/A_DIN[19]``, 0.498 ns
+                                                                           against 0.476 ns and 0.401 ns against
+                                                                           0.380 ns). No pin over capacitance
+Buffer at each port         Passes, 0 ports                                Passes, 0 ports
+Antenna                     Passes, 0 nets                                 Passes, 0 nets
+Clock slew, typical corner  239.36 ps at 1 of 13,742 clock pins            89.98 ps, 0 of 13,806 pins over 150 ps.
+                            (``u_window1.rd_data[4]``)                     Its pending row fails the clocks check
+RTL proof                   Passes, 13,925 of 13,925 registers             Passes, 13,989 of 13,989 registers
+core_clk spread             1.659 ns after the ECO (flow's own),           1.014 ns after the ECO (flow's own),
+                            1.750 ns with the late derate (section 3.2)    1.068 ns with the late derate (section 3.2)
+Outline                     Frozen outline, die 2,038.08 x 3,262.14 um,    Frozen outline, 53.21% utilization, over
+                            53.06% utilization                             the 53% of the project's own layout check
+ECO rounds                  One round, 0 routing violations and 66         Three rounds, 0 routing violations and 36
+                            electrical violations left (flow's own)        electrical violations left (flow's own).
+                                                                           The third round routed 2 nets again
+==========================  =============================================  =============================================
 
 Mutants that no port-level test can expose are listed with the run table in
-the runs folder. Three items follow from this document and are open as well:
+the runs folder. Four items follow from this document and are open as well:
 the placement of the pass-through stages at their pins (section 6), the
 early clock-to-output of the Liberty views, up to 0.218 ns under the model
-(section 7.1), and the two figures of the mean clock arrival (section 3.2).
-The chip grid's pitch of 200 um is an assumption of section 2.1. All
-coordinates are printed again on the release database.
+(section 7.1), the figures of the mean clock arrival (section 3.2), and the
+fast-corner slack of the views' timing check against the flow's final stage
+(section 7). The chip grid's pitch of 200 um is an assumption of section
+2.1. Every coordinate in this version was printed on run 012's final
+database.
