@@ -61,11 +61,10 @@ Run 012 fills it to 53.21%, standard cells and SRAMs over the core, both in
 its sign-off run and in ``scripts/check_layout_targets.tcl`` of the
 project's own checks (``scripts/run_own_checks.sh``) on the final database.
 That check allows at most 53%, so it fails. Run 009's sign-off run gave
-53.06%. The tables of
-sections 1.2, 2, 5 and 6 are printed by the script with the command below, in
-which ``INPUT_DB`` named run 012's final database. With ``CORNER=slow`` or
-``CORNER=fast`` it prints instead the clock table of section 3.2 and the
-pass-through slack of section 6 for that corner.
+53.06%. The tables of sections 1.2, 2, 5 and 6 are printed by the script with
+the command below, in which ``INPUT_DB`` named run 012's final database. With
+``CORNER=slow`` or ``CORNER=fast`` it prints instead the clock table of
+section 3.2 and the pass-through slack of section 6 for that corner.
 
 ::
 
