@@ -69,3 +69,48 @@ Worst SRAM input slew (slow)  0.667 ns     0.502 ns
 SRAM pins over 0.5952 ns      8            0
 Cells in the final database   338,341      338,370
 ============================  ===========  ===========
+
+Sign-off run
+------------
+
+``signoff run signoff/rld.toml -j 7 --record`` ran on run 013's final
+database, GDS and views at commit ``4a660da``, in both modes, with an empty
+pending list. It passed every check::
+
+    PASS  electrical   19 of 19 items passed, 322 s
+    PASS  slack        36 of 36 items passed, 334 s
+    PASS  clocks       16 of 16 items passed, 645 s
+    PASS  drc          3 of 3 items passed, 4984 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rld: 30 passed; not applicable: frozen, levels, faults, record
+
+The electrical items read as follows at the slow corner::
+
+    slew/func/slow_1p08V_125C 0 pins over; worst u_harq4.u_sram/A_WEN 0.502 ns (at most 0.5952)
+    slew/func/typ_1p20V_25C 0 pins over; worst u_harq1.u_sram/A_DIN[15] 0.3607 ns (at most 0.476)
+    slew/func/fast_1p32V_m40C 0 pins over; worst u_harq1.u_sram/A_DIN[15] 0.2826 ns (at most 0.38)
+
+The figures of the two sign-off runs compare as follows.
+
+=================  ===============================  ===============================
+Figure             Run 012 (``0d80680``)            Run 013 (``4a660da``)
+=================  ===============================  ===============================
+Verdict            FAIL (clocks), electrical open   PASS
+Setup WNS (slow)   +0.360 ns                        +0.356 ns
+Hold WNS (fast)    +0.084 ns                        +0.082 ns
+Slew pins          8 slow, 1 typical, 1 fast        0
+Worst SRAM slew    0.667 ns (at most 0.5952)        0.502 ns
+Clock slew (typ)   89.98 ps                         89.98 ps
+IR drop            1.04 mV VDD, 0.901 mV VSS        1.04 mV VDD, 0.901 mV VSS
+Power              103.30 mW                        103.30 mW
+Cell area          1,651,251 um2                    1,651,706 um2
+Utilization        53.21%                           53.22%
+=================  ===============================  ===============================
+
+The worst setup endpoint is still the H-ARQ write enable
+(``u_harq.stream_qpsk`` to ``u_harq3.u_sram/A_WEN``), and the worst hold the
+antenna input ``ant_data[9]`` into ``u_sample_in.data_q[9]``. The own
+checks on the final database pass the scan shift and the four-state
+simulation, and the utilization script reports 53.22% against 53%, its one
+miss. Not run for this database: ``make signoff`` from a clean checkout,
+which would rebuild every stage from synthesis.

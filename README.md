@@ -9,88 +9,77 @@ finger contexts and eight kit SRAMs. The specification is
 [doc/interface.rst](doc/interface.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/009_field_gates_global_route.png" width="220" alt="rld_top routed">
+<img src="runs/012_read_selects_routed.png" width="220" alt="rld_top routed">
 
-*Run 009, routed on the 53% outline (die 2,038.08 x 3,262.14 um): H-ARQ
-SRAMs on the east edge, window SRAMs at the west edge, the finger-state
-file's Metal5 wiring north of them.*
+*Run 012's final database on the 53% outline (die 2,038.08 x 3,262.14 um):
+H-ARQ SRAMs on the east edge, window SRAMs at the west edge. Run 013 adds
+31 buffers to it.*
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is run
-009's (`signoff run signoff/rld.toml -j 7 --record`, both modes, commit
-`a43916b`: run 009's flow of `da8bc5e` with the views and supply feed points
-made from its final database): **SIGNOFF FAIL**, with 25 checks passed, among
-them drc, lvs, antenna, ir, power, gatesim, mutants and the `rtl` proof.
-Slack and electrical fail, and clocks is open. The rtl and antenna checks of
-that run also fail on pending rows that `da8bc5e` still carried and the main
-line had already removed. Its figures are in `runs/signoff.csv` and in the
-table below ([runs/009_field_gates_global_route.rst](runs/009_field_gates_global_route.rst)).
+The design is **signed off**: the sign-off run of run 013 ended **SIGNOFF
+PASS** in the `func` and `shift` modes, with 30 checks passed and frozen,
+levels, faults and record not applicable. The own checks pass but one: the
+utilization script reports 53.22% against the 53% of the requirements'
+outline (section What is closed and what is open). `make signoff` from a
+clean checkout, which rebuilds from synthesis (about 4 h with 8 threads),
+was not run for this release; the database was built by the committed
+stages in two build folders (run 012's stages up to the ECO, then the
+`pins` stage, final and GDS).
 
-Since that run:
-- The flow's estimates carry the extraction's corner scale (1.12 slow, 0.88
-  fast) and its repairs hold slews under 1.0 ns at the slow corner
-  (`d4a782b`), for run 009's read decode, whose long nets came out 1.2 to 1.6
-  times their global-route load on small drivers.
-- The flow extracts as sign-off does (`d708546`): wire resistance from the
-  kit's rules, cut resistance from the technology LEF. With `-lef_res` the
-  flow had read run 009's scan-data hold misses (-0.258 ns at the slow
-  corner) as met by 0.073 ns.
-- The ECO runs up to three rounds, each in a session of its own, and drops a
-  round that leaves setup or hold worse (`1e2c5a9`). On run 009's database a
-  second round in its own session took the flow's setup from -0.598 to
-  -0.185 ns without the GRT-0703 stop that a second round in the same
-  session met in run 005.
-- The finger-state file decodes its read context at S1 into select flops
-  (`b125f81`), so the S2 read is one AND-OR level behind flops. The
-  equivalence proof and the unit bench pass on it (`make rf-equiv`, 58 s;
-  `make rf-test`), and so do design and bench (16 of 16).
-- Run 011 (flow of `82cc2ff` with the estimates and slew limit, RTL of
-  `d514751`, its ECO with the extraction of `d708546`;
-  [runs/011_scaled_estimates.rst](runs/011_scaled_estimates.rst)) reached
-  GDS. Global route read -0.277 ns and the extraction -0.609 ns, a gap of
-  0.33 ns against run 009's 2.47 ns. After one ECO round a sign-off run of
-  slack, electrical, clocks and antenna on its final database met setup
-  (+0.078 ns, slow) and hold (+0.072 ns, fast) in both modes, passed
-  capacitance and antenna, and left 7 slew pins (H-ARQ SRAM data inputs) and
-  1 clock-slew pin at the typical corner. A second run of every other check
-  but drc and rebuilt passed all 24 (lvs, rtl, gatesim, ir at 1.52 mV,
-  mutants among them). The two runs together are not a complete sign-off
-  run, so they are not in the table; the rows of `signoff/pending` for
-  setup, hold and capacitance were removed on their evidence.
-- Run 012 (the head's flow and RTL, `1e2c5a9`;
-  [runs/012_read_selects.rst](runs/012_read_selects.rst))
-  placed with the finger-state file's worst path at +1.595 ns and read
-  -0.510 ns at global route, now on the H-ARQ combiner's SRAM select
-  (28 levels). Its detailed route reached no violation and no antenna net
-  in 5,731 s, and extracted before its ECO it read -0.090 ns (setup) and
-  -0.065 ns (hold, fast). After the ECO's first round the flow's own timing
-  reads setup +0.158 ns and fast hold +0.079 ns, with 140 electrical
-  violations against the flow's 1.0 ns slew limit and Liberty's. Its second
-  round was still running when this README was written; the pass has no
-  final database or sign-off run yet.
+The released database is run 013's: run 012's routed and repaired database
+(flow and RTL of `959a0bf`, three ECO rounds) with the `pins` stage of
+`77d5c36`, which puts a buffer beside 50 SRAM input pins whose slew was
+over 0.50 ns at the slow corner
+([runs/013_sram_pin_repair.rst](runs/013_sram_pin_repair.rst)). Its sign-off
+run is `signoff run signoff/rld.toml -j 7 --record` at commit `4a660da`, in
+both modes; its figures are in `runs/signoff.csv` and in the table below.
 
-| Target | Requirement | Measured (run 009 sign-off, `a43916b`) | Source |
+The sign-off run before it, on run 012's database at `0d80680`
+([runs/012_read_selects.rst](runs/012_read_selects.rst)), ended SIGNOFF
+FAIL with 28 checks passed: electrical was open on 8 SRAM input pins over
+their slew limit (worst 0.667 ns against 0.5952 ns), and clocks failed on a
+pending row for the clock slew that nothing failed under any more (89.98 ps
+against 150). Run 013 repairs the first, and the row was removed.
+
+Since the last README:
+- The finger-state file decodes its read context at S1 into one-hot select
+  flops (`b125f81`). Run 012 placed the file's worst path at +1.595 ns, so
+  the 1.5 ns aim of placed slack is met, and no path of the file is near
+  the worst after routing.
+- Global route read -0.510 ns and the extraction before the ECO -0.090 ns,
+  so the routed design now reads better than global route (run 009: 2.47 ns
+  worse).
+- The ECO ran three rounds, each in its own session (`1e2c5a9`), with a
+  repair of register clock pins over 150 ps of slew (`959a0bf`).
+- The flow's own timing reads 0.16 to 0.20 ns more pessimistic than
+  sign-off. The cause is traced in the run 011 record (section Flow and
+  sign-off timing): the flow reads the kit's standard-cell Liberty, whose
+  input pins carry capacitance ranges, and sign-off reads a copy without
+  them.
+
+| Target | Requirement | Measured (run 013 sign-off, `4a660da`) | Source |
 |---|---|---|---|
 | Tap-chips a chip | at least 96 | 96 | bench run `workload` (`signoff`, bench) |
-| ACK latency | at most 100 cycles | 26 in workload | `signoff`, bench |
+| ACK latency | at most 100 cycles | 26 in workload, 34 worst over all runs | `signoff`, bench |
 | Bench against the model | bit-exact | 16 of 16 items pass | `signoff`, design and bench |
-| RTL coverage | 90% lines and branches | 98.4% lines, 97.97% branches | `signoff`, coverage |
+| RTL coverage | 90% lines and branches | 98.4% lines, 97.99% branches | `signoff`, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff`, mutants |
 | Gate-level simulation | bench passes on both netlists | passes, 24 of 24 items | `signoff`, gatesim |
-| Core clock, slow corner | 9.2477 ns, no negative slack | setup WNS -0.385 ns, 11 of 28,188 endpoints, all on the finger-state file's S2 read | `signoff`, slack (a pending row then; removed after run 011) |
-| Hold, every corner | no negative slack | -0.108 ns fast, -0.107 ns typical, -0.167 ns slow, 12 to 13 scan-data endpoints | `signoff`, slack (a pending row then; removed after run 011) |
-| Slew and capacitance | Liberty's limits | 26 pins over slew (window SRAM data inputs, slow), 7 over capacitance (slow) | `signoff`, electrical (slew listed; the capacitance row removed after run 011) |
+| Core clock, slow corner | 9.2477 ns, no negative slack | setup WNS +0.356 ns (both modes) | `signoff`, slack |
+| Hold, every corner | no negative slack | +0.082 ns fast, +0.181 ns typical, +0.315 ns slow, in both modes | `signoff`, slack |
+| Slew and capacitance | Liberty's limits | no pin over slew, capacitance or fanout at any corner in either mode (worst slew at the slow corner 0.502 ns at `u_harq4.u_sram/A_WEN`, at most 0.5952) | `signoff`, electrical |
+| Clock slew | at most 150 ps (typical) | 89.98 ps, 0 of 13,806 pins over | `signoff`, clocks |
 | A buffer at each port | every switching port | passes | `signoff`, electrical |
 | Antenna | no violation | passes | `signoff`, antenna |
-| Cells | the limits plan 62,000; the synthesized netlist may hold 1.5 times that | 71,842 synthesized (65,059 without buffers and ties) | `signoff`, size |
-| Utilization | 53% | 53.06% routed (misses the own check's limit of 53%) | `scripts/check_layout_targets.tcl` |
-| Outline | 1.6:1, long side north-south, die area of the limits | 2,038.08 x 3,262.14 um die, 6,648,500 um2 | `signoff`, goals; `scripts/check_layout_targets.tcl` |
-| Clock spread, core_clk | registers on port paths near the mean arrival | 1.750 ns over all registers (slow), 0.898 (fast), in the flow's old extraction; clock slew 239.36 ps at 1 pin at the typical corner (at most 150, listed) | own script; `signoff`, clocks |
-| Scan | 8 chains shift | 8 chains pass | `scripts/scan_shift_sim` |
-| No unknown control output after reset | none | not run on run 009's RTL: Icarus Verilog rejects `e2d7fe5`'s write decode, fixed in `d514751` | `scripts/four_state_sim` |
-| Static IR drop | 3% a rail | 2.24 mV VDD (0.19%), 0.99 mV VSS (0.08%) | `signoff`, ir |
-| Power | reported | 102.58 mW | `signoff`, power |
+| Cells | the limits plan 62,000; the synthesized netlist may hold 1.5 times that | 71,415 synthesized (65,004 without buffers and ties), 86,741 placed | `signoff`, size |
+| Utilization | 53% | 53.22% routed (misses the own check's limit of 53%) | `signoff`, size; `scripts/check_layout_targets.tcl` |
+| Outline | 1.6:1, long side north-south, die area of the limits | 2,038.08 x 3,262.14 um die, 6,648,502 um2 | `signoff`, goals; `scripts/check_layout_targets.tcl` |
+| Clock spread, core_clk | aim 0.4 ns | 1.068 ns over all registers (slow), 0.458 ns (fast); port registers within 0.5 ns of the mean | own script on run 013; `signoff`, clocks |
+| Scan | 8 chains shift | 8 chains pass (13,806 flops) | `scripts/scan_shift_sim` on run 013 |
+| No unknown control output after reset | none | none | `scripts/four_state_sim` |
+| Static IR drop | 3% a rail | 1.04 mV VDD (0.087%), 0.901 mV VSS (0.075%) | `signoff`, ir |
+| Power | reported | 103.30 mW | `signoff`, power |
 | DRC, LVS | clean | both pass (drc 3 of 3 items, the kit's deck, density not checked; lvs 11 of 11) | `signoff`, drc and lvs |
 
 ### Outline for 53% utilization
@@ -105,7 +94,7 @@ in whole sites and rows and with the present margins, the outline is:
 | Core | 1,997.76 | 3,224.34 | 6,441,457 |
 | Die | 2,038.08 | 3,262.14 | 6,648,502 |
 
-The die's ratio is 1.6006 and the utilization 52.96%. Runs 007 to 012 use
+The die's ratio is 1.6006 and the utilization 52.96%. Runs 007 to 013 use
 this outline. Run 005 used the trial outline (die 2,060.16 x 3,296.16 um,
 51.83%).
 
@@ -119,48 +108,48 @@ Closed:
   the self-checking testbench, passing bit-exact; coverage and mutants are
   in CI.
 - Constraints for the `func` and `shift` modes; the flow from synthesis to
-  GDS in scripted stages, each saving its database, and the hand-off views.
-- Shown passing in run 009's sign-off run: drc, lvs, antenna, the port
-  buffers, the `rtl` proof, ir, power, gatesim, crossings and the rest of
-  its 25 checks.
-- Shown passing in run 011's sign-off run of slack, electrical, clocks and
-  antenna: setup and hold in both modes at every corner, capacitance and
-  antenna.
-- Scan shift through all eight chains on the final databases of runs 009
-  and 011.
+  GDS in scripted stages, each saving its database; the hand-off views.
+- Sign-off: run 013's sign-off run passes every check in both modes
+  (SIGNOFF PASS at `4a660da`), so `signoff/pending` is empty. Setup went
+  from -1.381 ns (run 005) to +0.356 ns, hold from -0.016 ns to +0.082 ns,
+  slew from 112 pins to none, capacitance from 38 pins to none, clock slew
+  from 11 pins to none (89.98 ps), antenna from 106 nets to none; the port
+  buffers and the `rtl` proof pass since run 006.
+- Own checks on run 013's final database: scan shift through all eight
+  chains and the four-state simulation pass.
 
-Open (each sign-off miss is a row of `signoff/pending`):
-- No complete sign-off run has been made since run 009's, and none on the
-  head's RTL. Run 011's partial sign-off run meets setup and hold; run 012
-  (the head) is not through layout.
-- Setup on the head: run 012 reads -0.510 ns at global route on the H-ARQ
-  combiner (`combine_ram` to `combine_data`, 28 levels), whose SRAM select
-  is loaded three cycles ahead of the sum. Neither a registered one-hot
-  select nor a proven multicycle exception has been made.
-- Slew: 7 pins at the slow corner in run 011 (26 in run 009), all SRAM data
-  inputs (limit 0.595 ns).
-- Clock slew at the typical corner: 241.74 ps at 1 pin in run 011, a window
-  SRAM's read-data register that the tree hung on a 400 um branch net
-  rather than behind a leaf buffer (at most 150).
-- The core_clk tree: its spread over all registers at the slow corner was
-  0.861 ns on run 011's final database (aim 0.4 ns), against 1.750 ns on
-  run 009's.
-- Utilization: 53.19% after run 011's ECO (53.06% in run 009), over the 53%
-  of the own check.
-- The committed views and `signoff/power_feeds.toml` are run 009's, so the
-  `rebuilt` check fails on any other database until the release regenerates
-  them.
-- `make signoff` from the head rebuilds the flow from synthesis (about 4 h
-  with 8 threads), and no pass of the head's flow and RTL has reached GDS
-  yet.
-- The flow's own timing read run 011 0.16 ns worse than sign-off (-0.084
-  against +0.078 ns); the difference was not traced.
+Open:
+- `make signoff` from a clean checkout was not run on this release; its
+  rebuild from synthesis takes about 4 h with 8 threads, and the stages of
+  run 012 and 013 were made by the same committed scripts.
+- Utilization: 53.22% on run 013's final database (53.21% on run 012's),
+  over the own check's 53%. The outline is the frozen 53% outline; the
+  repairs after placement add the rest.
+- The core_clk tree: its spread over all registers at the slow corner is
+  1.068 ns on run 013 (aim 0.4 ns; run 009: 1.750 ns). The gated subtrees
+  still arrive late because the tree builder balances the gates' clock pins.
+- The ECO's `repair_design` judges the nets that it has buffered with
+  placement estimates, so rerouted nets can come back over a limit; the
+  `pins` stage mends the SRAM inputs after it. A trial round with a 20%
+  slew margin was stopped before its result (run 012 record).
+- The flow times with the kit's standard-cell Liberty and sign-off with a
+  copy that has no pin-capacitance ranges, so the flow reads setup 0.16 to
+  0.20 ns worse. Which revision both should read is not settled.
+- The views' own timing check reads fast hold +0.032 ns on run 013 (on the
+  antenna inputs in run 012) where sign-off reads +0.082 ns; not traced. The integration notes
+  tell the chip team to take the lower figure.
 - The pass-through stages sit together near the east edge, so each output
-  bit runs over 1.6 mm to the west edge (integration notes, section 6).
-- Mutant survivors and weaknesses of the bench, open and fixed, are listed in
-  [runs/README.md](runs/README.md). The reset value of the finger-state
+  bit runs about 1.6 mm to the west edge (integration notes, section 6).
+- The H-ARQ combiner's SRAM select (`combine_ram` to `combine_data`, 28
+  levels) read -0.510 ns at run 012's global route and is met after the
+  ECO; no registered select or proven multicycle exception was made.
+- Mutant survivors and weaknesses of the bench, open and fixed, are listed
+  in [runs/README.md](runs/README.md). The reset value of the finger-state
   file's read selects reaches no lane output, so only the file's
   `read_select` assertion guards it (design review, section 6.1).
+- `make ci` took 34 min 49 s on a clean clone of `2c80b56`, with a sign-off
+  run alongside (aim 20 min); placement alone takes about 22 min since the
+  flow's 1.0 ns slew limit.
 
 ## Tools
 
@@ -173,12 +162,13 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`). A clean clone of `8e315c4` passed `.ci/run` in 43 min 54 s on a machine running two detailed routes; placement takes about 25 min of it since the flow's 1.0 ns slew limit |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`). A clean clone of `2c80b56` passed `.ci/run` in 34 min 49 s on a machine running a sign-off run; placement takes about 22 min of it since the flow's 1.0 ns slew limit |
 | `make place` | Synthesis, floorplan, scan, power grid and placement under `build/rld/` |
 | `make check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make gds` | Clock tree, global and detailed route, ECO on the routed database in up to three rounds (`ECO_ROUNDS`), fill and GDS (about 3 h 10 min with 8 threads in run 005; detailed route took 6,065 s and the ECO's one round 2,209 s in run 011) |
+| `make gds` | Clock tree, global and detailed route, ECO on the routed database in up to three rounds (`ECO_ROUNDS`), the SRAM input repair (`pins`), fill and GDS (run 012: detailed route 5,731 s, the three ECO rounds 6,217 s; run 013's `pins` stage 1,981 s, all with 8 threads) |
 | `make eco` | The ECO stage alone, on the detailed-routed database |
+| `make pins` | The SRAM input slew repair alone, on the ECO's database |
 | `make views` | Hand-off views from the final database into `build/rld/views/`, each read back and checked |
 | `make model-check` | The timing models against the flat netlist on port paths |
 | `make signoff` | Rebuilds to GDS and the views, runs `signoff run signoff/rld.toml` and the own checks |

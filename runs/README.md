@@ -6,7 +6,7 @@ fast corner where a clock tree exists. Area is standard-cell area without
 fill. Each run has a record (`.rst`) and a layout picture in this folder.
 
 `signoff.csv` holds the main figures of the last complete sign-off run. It is
-written by `signoff run signoff/rld.toml --record` (run 009 at present) and
+written by `signoff run signoff/rld.toml --record` (run 013 at present) and
 is not edited by hand; later runs are compared with it.
 
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
@@ -22,7 +22,8 @@ is not edited by hand; later runs are compared with it.
 | [009](009_field_gates_global_route.rst) | da8bc5e (sign-off from a43916b) | GDS and `signoff` in both modes (verdict FAIL: slack, electrical; clocks open) | -0.385 (`signoff`); -0.598 (own extraction, after the ECO); -2.505 (before it); -0.034 (global route) | -1.373 (`signoff`) | -0.108 fast, -0.167 slow (`signoff`); +0.021 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items), antenna passes | 71,842 synthesized, 86,199 at global route | 1.641 (`signoff`) | 53.0% |
 | [010](010_clock_chain.rst) | e692718 | global route (stopped at the setup floor) | -0.678 (global-route estimate, after repair) | -3.770 | -0.150 (fast, global route) | 0 | not run | 86,067 (global route) | 1.637 | 53.0% |
 | [011](011_scaled_estimates.rst) | 82cc2ff (ECO with d708546 and 1e2c5a9) | GDS; `signoff` in two runs covering every check but drc and rebuilt (slack passes; 7 slew pins, 1 clock-slew pin; lvs, rtl, ir and 22 more pass) | +0.078 (`signoff`); -0.084 (own extraction, after the ECO); -0.609 (before it); -0.277 (global route) | 0 (`signoff`) | +0.072 fast (`signoff`) | 0 | 0 router violations; `signoff` antenna passes | 71,697 synthesized, 86,603 at global route | 1.646 (global route) | 53.19% (routed) |
-| [012](012_read_selects.rst) | 1e2c5a9 | ECO round 1 of up to 3 (no final database) | +0.158 (own extraction, after ECO round 1); -0.090 (extracted, before the ECO); -0.510 (global-route estimate, scaled, after repair) | 0 (after ECO round 1) | +0.079 (fast, after ECO round 1); -0.065 (fast, before it) | 0 | not run | 71,423 synthesized, 86,333 at global route | 1.647 (global route) | 53.1% |
+| [012](012_read_selects.rst) | 959a0bf (sign-off from 0d80680) | GDS and `signoff` in both modes (verdict FAIL: clocks on a stale pending row; electrical open on 8 SRAM slew pins) | +0.360 (`signoff`); +0.159 (own extraction, after three ECO rounds); -0.090 (before them); -0.510 (global-route estimate, scaled, after repair) | 0 (`signoff`) | +0.084 fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,709 placed | 1.651 | 53.21% |
+| [013](013_sram_pin_repair.rst) | 77d5c36 (sign-off from 4a660da) | run 012's database with the `pins` stage, GDS and `signoff` in both modes ({VERDICT013}) | {SETUP013} (`signoff`); +0.160 (own extraction) | 0 (`signoff`) | {HOLD013} fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; {DRC013} | 71,415 synthesized, {PLACED013} placed | {AREA013} | {UTIL013}% |
 
 ## Mutant survivors
 
