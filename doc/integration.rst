@@ -33,13 +33,21 @@ comparison was run with ``scripts/compare_models.tcl`` of the same commit. A
 figure is the flow's own unless a sign-off run is named. Figures of runs 005
 and 009 are given only for comparison and are marked as such.
 
-The static IR drop, the power, the sign-off clock figures, the checks and
-the open items come from run 012's sign-off run, ``signoff run
-signoff/rld.toml -j 7 --record`` in both modes on that database at commit
-``0d80680``. Its verdict is SIGNOFF FAIL. The one failed item is a row of
-that commit's pending list under which nothing fails any more, and the slew
-misses are open on the same list (section 9), so this version describes a
-block that is not yet released.
+The released database is run 013's, which is run 012's final database with
+31 buffers placed beside SRAM input pins by the ``pins`` stage of commit
+``77d5c36``. The views in the repository are run 013's (commit
+``4a660da``). Its abstract LEF equals run 012's, and the buffers leave the
+outline, pins, straps, chains and clock tree as tabled here.
+
+The static IR drop, the power, the checks and the open items come from run
+013's sign-off run, ``signoff run signoff/rld.toml -j 7 --record`` in both
+modes on that database at commit ``4a660da``. Its verdict is SIGNOFF PASS,
+with an empty pending list. Where a section names run 012's sign-off run
+(the run before it, at commit ``0d80680``, which ended SIGNOFF FAIL on 8
+SRAM slew pins and a stale pending row), run 013's run gave the same
+figure within 0.1%, except setup (+0.356 ns against +0.360 ns), fast hold
+(+0.082 ns against +0.084 ns) and the farthest port register (0.371 ns
+against 0.369 ns from the mean).
 
 1.1 Outline
 -----------
@@ -197,7 +205,7 @@ and VSS, counted from its TopMetal1 pins to the cells. The drop of the chip's
 grid down to those pins adds to it, so the chip's own budget must leave room
 for the block's 3% on each rail.
 
-Run 012's sign-off run analysed the drop at the typical corner (1.20 V) with
+Run 013's sign-off run analysed the drop at the typical corner (1.20 V) with
 the power of the functional workload run of the testbench on the final
 netlist and extracted parasitics. Each net is fed only where the chip's
 TopMetal2 straps are assumed to cross the block's TopMetal1 straps of the
@@ -227,7 +235,7 @@ run 005's database gave 1.36 mV on VDD and 2.06 mV on VSS, and with each
 strap fed along its whole length 1.34 and 2.03 mV, so most of the drop lies
 below TopMetal1.
 
-The power of the same analysis, from run 012's sign-off run, is listed below
+The power of the same analysis, from run 013's sign-off run, is listed below
 by group. It covers the workload run of 1,875,688 ns at the typical corner,
 without glitch power.
 
@@ -590,7 +598,8 @@ At the slow corner the timing check agrees with the final stage of the flow
 +3.168 ns and hold +0.033 ns, where the final stage gave +3.087 ns and
 +0.081 ns on the same netlist and SPEF, and run 012's sign-off run gave
 +3.222 ns and +0.084 ns. The difference has not been traced, so the lower
-hold figure should be assumed.
+hold figure should be assumed. On run 013's views, which are the ones
+committed, the check gives fast hold +0.032 ns and sign-off +0.082 ns.
 
 7.1 Liberty against the netlist
 -------------------------------
@@ -645,13 +654,13 @@ of the table show the same effect on ``soft_valid`` and ``ring_out_valid``.
 8.1 What was checked
 --------------------
 
-Run 012's sign-off run checked the final database, GDS and netlists in both
-modes and ended SIGNOFF FAIL. The checks that bear on the views are listed
+Run 013's sign-off run checked the final database, GDS and netlists in both
+modes and ended SIGNOFF PASS. The checks that bear on the views are listed
 below with their results. A status is the check's own, and open means that
 every failed item is on the pending list.
 
 ==============  =======================================================  ======  ===========================
-Check           Compares                                                 Status  Run 012
+Check           Compares                                                 Status  Run 013
 ==============  =======================================================  ======  ===========================
 drc             GDS against the kit's KLayout deck                       pass    3 of 3 items, 862 rules
 lvs             GDS extracted against the database, pin by pin           pass    11 of 11
@@ -663,10 +672,8 @@ rtl             Final netlist against the RTL, register by register      pass   
                                                                                  equal
 gatesim         Testbench on the synthesized and the final netlist       pass    24 of 24
 slack           Setup and hold, three corners, extracted, both modes     pass    36 of 36
-electrical      Slew, capacitance, fanout, a buffer at each port         open    13 of 19, slew
-                                                                                 (section 9)
-clocks          Built trees, clock slew, port registers near the mean    fail    16 of 17, a pending row
-                                                                                 (section 9)
+electrical      Slew, capacitance, fanout, a buffer at each port         pass    19 of 19
+clocks          Built trees, clock slew, port registers near the mean    pass    16 of 16
 crossings       Synchronizers of every crossing, final netlist           pass    8 of 8
 sdc             Constraints against the locked limits                    pass    21 of 21
 parasitics      Every loaded net annotated at every corner               pass    3 of 3
@@ -690,7 +697,7 @@ views`` and by the comparison of section 7.1.
 8.2 What was not checked
 ------------------------
 
-The following were not checked in run 012's sign-off run, and figures that
+The following were not checked in run 013's sign-off run, and figures that
 rest on them are estimates.
 
 * The kit's density rules, because the drc check reported that density was
@@ -718,20 +725,14 @@ rest on them are estimates.
 9 Open Items
 ============
 
-The block is not signed off. Run 012's sign-off run ended SIGNOFF FAIL, with
-28 checks passed, ``clocks`` failed, ``electrical`` open, and ``frozen``,
-``levels``, ``faults`` and ``record`` not applicable.
-
-``clocks`` fails on one item alone. The pending list of commit ``0d80680``
-still holds the row ``rld:clocks:slew/*/typ_1p20V_25C`` for the clock slew at
-the typical corner, and the check fails a row under which nothing fails. Its
-own items passed, with a worst clock slew of 89.98 ps against 150 ps and
-every port register within 0.369 ns of the mean arrival. The ECO found no
-clock pin over 150 ps at the slow corner before its first round, so the
-clock-pin repair of ``959a0bf`` had no pin to buffer. ``electrical`` misses
-slew at all three corners in both modes, under the pending row
-``rld:electrical:slew/*``. Capacitance, fanout and the port buffers pass, and
-``slack`` passes in both modes at every corner.
+The block is signed off. Run 013's sign-off run ended SIGNOFF PASS, with 30
+checks passed and ``frozen``, ``levels``, ``faults`` and ``record`` not
+applicable. Run 012's sign-off run had ended SIGNOFF FAIL: ``electrical``
+was open on 8 SRAM input pins over their slew limit at the slow corner and 1
+at each of the typical and fast corners, which run 013's ``pins`` stage
+buffered, and ``clocks`` failed on a pending row for the clock slew under
+which nothing failed any more (89.98 ps against 150 ps), which was removed.
+The items below stay open although no check fails on them.
 
 The open items are listed below with their state at runs 009 and 012. Each
 figure comes from the run's sign-off run unless a stage is named.
@@ -772,6 +773,13 @@ ECO rounds                  One round, 0 routing violations and 66         Three
                                                                            The third round routed 2 nets again
 ==========================  =============================================  =============================================
 
+Run 013 differs from run 012 in these rows as follows. Its sign-off run
+reads setup +0.356 ns and fast hold +0.082 ns, no pin over slew,
+capacitance or fanout at any corner (worst slew 0.502 ns at
+``u_harq4.u_sram/A_WEN`` against 0.5952 ns), a clock slew of 89.98 ps with
+no pending row, and 53.22% utilization. The ``pins`` stage added 31 buffers
+after the three ECO rounds and left 0 routing violations.
+
 Mutants that no port-level test can expose are listed with the run table in
 the runs folder. Four items follow from this document and are open as well:
 the placement of the pass-through stages at their pins (section 6), the
@@ -780,4 +788,4 @@ early clock-to-output of the Liberty views, up to 0.218 ns under the model
 fast-corner slack of the views' timing check against the flow's final stage
 (section 7). The chip grid's pitch of 200 um is an assumption of section
 2.1. Every coordinate in this version was printed on run 012's final
-database.
+database, which run 013 changes only by the 31 buffers beside the SRAM pins.

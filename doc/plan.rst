@@ -824,13 +824,18 @@ Hold is met at every SRAM input at both corners. The 1024x64 read keeps
 write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of ``u_harq3``, 0.237 ns),
 the block's second worst endpoint in the final stage's report, after the
 combiner's sum at 0.159 ns. Run 012's sign-off run reads the same write
-enable at 0.360 ns as the block's worst setup endpoint.
+enable at 0.360 ns as the block's worst setup endpoint, and run 013's at
+0.356 ns.
 
-The SRAM inputs are also where the slew limit is missed. The electrical check
-of run 012's sign-off run is open on its listed slew row, with 8 SRAM input
-pins over the Liberty limit at the slow corner (worst ``B_ADDR[5]`` of
-``u_window0``, 0.667 ns against 0.595 ns) and one at the typical and fast
-corners (``A_DIN[19]`` of ``u_harq1``, 0.498 ns against 0.476 ns typical).
+The SRAM inputs are also where the slew limit binds. The electrical check
+of run 012's sign-off run was open on 8 SRAM input pins over the Liberty
+limit at the slow corner (worst ``B_ADDR[5]`` of ``u_window0``, 0.667 ns
+against 0.595 ns) and one at the typical and fast corners (``A_DIN[19]`` of
+``u_harq1``, 0.498 ns against 0.476 ns typical). Each was at the end of a
+long net from a small buffer. The ``pins`` stage puts a buffer beside the
+SRAM pins of every net over 0.50 ns at the slow corner (50 pins on 31 nets
+in run 013), and run 013's sign-off run passes electrical with a worst SRAM
+input slew of 0.502 ns (``A_WEN`` of ``u_harq4``).
 
 12 Clocks and Resets
 ====================
@@ -1238,7 +1243,7 @@ antenna inputs, whose capture flops in ``u_sample_in`` are reached through a
 buffer and a multiplexer (0.033 ns at the fast corner).
 
 The slack check of run 012's sign-off run passes at every corner in both
-modes. Its functional figures are listed below. The output columns cover the
+modes, and so does run 013's (setup +0.356 ns slow, hold +0.082 ns fast). Its functional figures are listed below. The output columns cover the
 paths that end at an output port.
 
 ========  ==========  =========  =================  ================
@@ -1295,7 +1300,8 @@ parasitics. The figures below come from run 012's sign-off run
 (``signoff run signoff/rld.toml -j 7 --record``, both modes, commit
 ``0d80680``), whose ir and power checks pass. Its verdict is FAIL, because
 the clocks check fails and the electrical check is open (sections 12.1 and
-11.2).
+11.2). Run 013's sign-off run (commit ``4a660da``, SIGNOFF PASS) gives the
+same drop and power to the figures shown.
 
 ===  ==========  =========  =========  ==============================
 Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
