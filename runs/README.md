@@ -23,7 +23,7 @@ is not edited by hand; later runs are compared with it.
 | [010](010_clock_chain.rst) | e692718 | global route (stopped at the setup floor) | -0.678 (global-route estimate, after repair) | -3.770 | -0.150 (fast, global route) | 0 | not run | 86,067 (global route) | 1.637 | 53.0% |
 | [011](011_scaled_estimates.rst) | 82cc2ff (ECO with d708546 and 1e2c5a9) | GDS; `signoff` in two runs covering every check but drc and rebuilt (slack passes; 7 slew pins, 1 clock-slew pin; lvs, rtl, ir and 22 more pass) | +0.078 (`signoff`); -0.084 (own extraction, after the ECO); -0.609 (before it); -0.277 (global route) | 0 (`signoff`) | +0.072 fast (`signoff`) | 0 | 0 router violations; `signoff` antenna passes | 71,697 synthesized, 86,603 at global route | 1.646 (global route) | 53.19% (routed) |
 | [012](012_read_selects.rst) | 959a0bf (sign-off from 0d80680) | GDS and `signoff` in both modes (verdict FAIL: clocks on a stale pending row; electrical open on 8 SRAM slew pins) | +0.360 (`signoff`); +0.159 (own extraction, after three ECO rounds); -0.090 (before them); -0.510 (global-route estimate, scaled, after repair) | 0 (`signoff`) | +0.084 fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,709 placed | 1.651 | 53.21% |
-| [013](013_sram_pin_repair.rst) | 77d5c36 (sign-off from 4a660da) | run 012's database with the `pins` stage, GDS and `signoff` in both modes ({VERDICT013}) | {SETUP013} (`signoff`); +0.160 (own extraction) | 0 (`signoff`) | {HOLD013} fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; {DRC013} | 71,415 synthesized, {PLACED013} placed | {AREA013} | {UTIL013}% |
+| [013](013_sram_pin_repair.rst) | 77d5c36 (sign-off from 4a660da) | run 012's database with the `pins` stage, GDS and `signoff` in both modes (verdict PASS, 30 checks passed) | +0.356 (`signoff`); +0.160 (own extraction) | 0 (`signoff`) | +0.082 fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,741 placed | 1.652 | 53.22% |
 
 ## Mutant survivors
 
