@@ -638,6 +638,11 @@ corner and 0.101 ns at the fast corner (0.190 and 0.098 ns in run 009). A
 chip-level hold check on the block's outputs therefore sees up to 0.218 ns of
 margin that the block does not have.
 
+``make model-check`` on run 013's views, the committed ones, gave every row
+within 0.005 ns of the table (``ant_data[0]`` at the slow corner: setup
+-2.753 ns and hold 2.936 ns on both sides), with the same clock-to-output
+differences of +0.218 ns (slow) and +0.101 ns (fast).
+
 The models carry no derate or uncertainty, and VDD and VSS appear in run
 012's models as plain input pins of no capacitance, not as power pins. The
 output arcs count the output pin's own capacitance in the load, so a chip
