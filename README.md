@@ -27,7 +27,10 @@ was not run for this release; the database was built by the committed
 stages in two build folders (run 012's stages up to the ECO, then the
 `pins` stage, final and GDS).
 
-The released database is run 013's: run 012's routed and repaired database
+Release 1.0 (tag `v1.0`) hands over this state: the views in `views/`,
+the integration notes in [doc/integration.rst](doc/integration.rst), and
+the GDS, netlists, SPEF and SDC that `make views` rebuilds from the final
+database. The released database is run 013's: run 012's routed and repaired database
 (flow and RTL of `959a0bf`, three ECO rounds) with the `pins` stage of
 `77d5c36`, which puts a buffer beside 50 SRAM input pins whose slew was
 over 0.50 ns at the slow corner
@@ -121,7 +124,8 @@ Closed:
 Open:
 - `make signoff` from a clean checkout was not run on this release; its
   rebuild from synthesis takes about 4 h with 8 threads, and the stages of
-  run 012 and 013 were made by the same committed scripts.
+  run 012 and 013 were made by the same committed scripts. Neither was
+  `signoff run --release` (the release bars).
 - Utilization: 53.22% on run 013's final database (53.21% on run 012's),
   over the own check's 53%. The outline is the frozen 53% outline; the
   repairs after placement add the rest.
