@@ -39,6 +39,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_sink_buffer \
     -macro_clustering_size $cts_gate_cluster_size \
     -macro_clustering_max_diameter $cts_gate_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \

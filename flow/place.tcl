@@ -162,6 +162,7 @@ odb::dbRegion_destroy $lane_region
 # Scan chains
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/tie_share.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical repair

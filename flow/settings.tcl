@@ -121,6 +121,10 @@ set max_fanout             8
 # Liberty's fanout limit of 8 binds the tree as well, so clusters stay at 8.
 set cts_root_buffer        sg13g2_buf_16
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builder takes the root buffer for the leaves unless told. On run
+# 013, 1,663 leaf buffers of sg13g2_buf_16 (45.4 um2 each, 75,400 um2 in all)
+# each drove at most 8 clock pins within 60 um.
+set cts_sink_buffer        sg13g2_buf_4
 set cts_cluster_size       8
 set cts_cluster_diameter   60
 set cts_buffer_distance    100
