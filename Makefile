@@ -274,10 +274,13 @@ own-checks: $(FINAL_DB)
 	@test -x scripts/run_own_checks.sh || { echo "scripts/run_own_checks.sh is missing"; exit 1; }
 	scripts/run_own_checks.sh $(FINAL_DB) build/own_checks/final
 
-# Both the command and the own checks run, and either failure fails the target
+# Both the command and the own checks run, and either failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST) views
 	status=0; \
-	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --out build/signoff/rld || status=1; \
+	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rld || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
