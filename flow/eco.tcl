@@ -19,9 +19,13 @@ source $::env(FLOW_DIR)/antenna.tcl
 
 set_propagated_clock [all_clocks]
 
-# ECO settings
+# ECO settings. The setup margin covers what a round's rerouting takes from
+# the paths that it touched: in run 015's first clean-checkout round the
+# worst endpoint (u_harq.stream_qpsk to u_harq3.u_sram/A_WEN) read +0.064 ns
+# before the round, which found no setup violation on its estimates, and
+# -0.075 ns once the 881 changed nets were routed and extracted (0.139 ns).
 set eco_hold_margin   $hold_margin
-set eco_setup_margin  0.0
+set eco_setup_margin  0.15
 
 # One round a session. In run 005 a second round in the first round's
 # session stopped inside repair_timing -setup with GRT-0703 (no routed
@@ -121,6 +125,18 @@ proc buffer_clock_sinks {} {
     return $made
 }
 
+# Sum of the negative slack of setup and hold over every corner (ns)
+proc eco_total_negative_slack {} {
+    set total 0.0
+    foreach corner [sta::scenes] {
+        set scene [sta::find_scene $corner]
+        set total [expr {$total + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]}]
+    }
+    return $total
+}
+
+set ::eco_electrical 0
 proc eco_misses {} {
     global eco_hold_margin eco_setup_margin
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -129,6 +145,7 @@ proc eco_misses {} {
     # CheckFanouts), so fanout is left to repair_design
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: electrical violations $electrical"
+    set ::eco_electrical $electrical
     set clock_pins [print_clock_sink_slews eco]
     return [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 || $clock_pins > 0}]
 }
@@ -159,6 +176,7 @@ if {$eco_round == 1} {
 print_corner_slacks eco-routed
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns_before   [eco_total_negative_slack]
 
 # How far the routed design moved from global route on its worst nets
 set grt_nets [file join [file dirname [file dirname $::env(INPUT_DB)]] grt worst_nets.txt]
@@ -200,6 +218,7 @@ proc eco_changed_nets {before} {
 set round 0
 while {[eco_misses] && $round < $eco_max_rounds} {
     incr round
+    set electrical_before $::eco_electrical
     puts "eco: round $eco_round"
     remove_fillers
     set before [eco_snapshot]
@@ -278,11 +297,22 @@ if {$violations} {
     flow_fail "$violations routing violations after the ECO, see $stage_dir/route_drc.rpt"
 }
 
-# A round that leaves setup or hold worse than it found them is dropped, and
-# its input stands as the result
+# A round that leaves more negative slack, setup and hold over both corners
+# together, or more electrical violations than it found is dropped, and its
+# input stands as the result. The total decides rather than each worst
+# slack, so that a round which mends many hold endpoints at the cost of one
+# setup endpoint stands and the next round repairs that endpoint (run 015's
+# first round: hold -0.056 ns and -0.198 ns in all, 779 electrical
+# violations, to setup -0.075 ns on one endpoint and 113).
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$round && ($setup_after < $setup_before - 0.02 || $hold_after < min($hold_before, 0.0) - 0.005)} {
+set tns_after   [eco_total_negative_slack]
+if {$round} {
+    set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: round %d negative slack %.3f to %.3f ns, electrical violations %d to %d" \
+        $eco_round $tns_before $tns_after $electrical_before $electrical_after]
+}
+if {$round && ($tns_after < $tns_before - 0.005 || $electrical_after > $electrical_before)} {
     puts [format "eco: round %d dropped, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
         $eco_round $setup_before $setup_after $hold_before $hold_after]
     file copy -force $::env(INPUT_DB) $eco_output
