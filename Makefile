@@ -31,6 +31,7 @@ GRT_DB        := $(BUILD)/grt/$(TOP).odb
 DRT_DB        := $(BUILD)/drt/$(TOP).odb
 ECO_DB        := $(BUILD)/eco/$(TOP).odb
 PINS_DB       := $(BUILD)/pins/$(TOP).odb
+PORTCLK_DB    := $(BUILD)/portclk/$(TOP).odb
 FINAL_DB      := $(BUILD)/final/$(TOP).odb
 FINAL_GDS     := $(BUILD)/final/$(TOP).gds
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -66,6 +67,7 @@ eco_inputs       := $(SDC_FILE) flow/eco.tcl flow/antenna.tcl flow/extract.tcl f
 ECO_ROUNDS       ?= 3
 eco_settings     := ECO_ROUNDS=$(ECO_ROUNDS)
 pins_inputs      := $(SDC_FILE) flow/pins.tcl flow/antenna.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
+portclk_inputs   := $(SDC_FILE) flow/portclk.tcl flow/antenna.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
 final_inputs     := $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/routing.tcl $(SETTINGS)
 gds_inputs       := flow/stream_gds.py
 views_inputs     := constraints/rld_func.sdc constraints/rld_shift.sdc flow/views.tcl \
@@ -84,7 +86,7 @@ FORCE:
 .PRECIOUS: $(BUILD)/%/inputs.sha256
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place cts grt drt eco pins final gds views check image \
+.PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
 	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test FORCE
 
 all: gds
@@ -102,6 +104,7 @@ grt: $(GRT_DB)
 drt: $(DRT_DB)
 eco: $(ECO_DB)
 pins: $(PINS_DB)
+portclk: $(PORTCLK_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -156,8 +159,13 @@ $(ECO_DB): $(DRT_DB) $(call stamp,eco)
 $(PINS_DB): $(ECO_DB) $(call stamp,pins)
 	$(call run_openroad,pins,$(ECO_DB))
 
-$(FINAL_DB): $(PINS_DB) $(call stamp,final)
-	$(call run_openroad,finish,$(PINS_DB),final)
+# Clock gates whose port registers arrive far before the register mean get
+# a buffer chain ahead of their clock pin
+$(PORTCLK_DB): $(PINS_DB) $(call stamp,portclk)
+	$(call run_openroad,portclk,$(PINS_DB))
+
+$(FINAL_DB): $(PORTCLK_DB) $(call stamp,final)
+	$(call run_openroad,finish,$(PORTCLK_DB),final)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts merged
 $(FINAL_GDS): $(FINAL_DB) $(call stamp,gds)
