@@ -134,6 +134,8 @@ proc register_clock_pin {cell} {
 
 # Mean of the slow-corner arrivals at a list of clock pins (ns)
 proc mean_arrival {pins clock} {
+    # Arrivals are read off the timing graph, which an edit leaves stale
+    sta::find_timing_cmd 1
     set sum 0.0
     set count 0
     foreach pin $pins {
