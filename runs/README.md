@@ -6,7 +6,7 @@ fast corner where a clock tree exists. Area is standard-cell area without
 fill. Each run has a record (`.rst`) and a layout picture in this folder.
 
 `signoff.csv` holds the main figures of the last complete sign-off run. It is
-written by `signoff run signoff/rld.toml --record` (run 013 at present) and
+written by `signoff run signoff/rld.toml --record` (run 015 at present) and
 is not edited by hand; later runs are compared with it.
 
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
@@ -24,6 +24,8 @@ is not edited by hand; later runs are compared with it.
 | [011](011_scaled_estimates.rst) | 82cc2ff (ECO with d708546 and 1e2c5a9) | GDS; `signoff` in two runs covering every check but drc and rebuilt (slack passes; 7 slew pins, 1 clock-slew pin; lvs, rtl, ir and 22 more pass) | +0.078 (`signoff`); -0.084 (own extraction, after the ECO); -0.609 (before it); -0.277 (global route) | 0 (`signoff`) | +0.072 fast (`signoff`) | 0 | 0 router violations; `signoff` antenna passes | 71,697 synthesized, 86,603 at global route | 1.646 (global route) | 53.19% (routed) |
 | [012](012_read_selects.rst) | 959a0bf (sign-off from 0d80680) | GDS and `signoff` in both modes (verdict FAIL: clocks on a stale pending row; electrical open on 8 SRAM slew pins) | +0.360 (`signoff`); +0.159 (own extraction, after three ECO rounds); -0.090 (before them); -0.510 (global-route estimate, scaled, after repair) | 0 (`signoff`) | +0.084 fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,709 placed | 1.651 | 53.21% |
 | [013](013_sram_pin_repair.rst) | 77d5c36 (sign-off from 4a660da) | run 012's database with the `pins` stage, GDS and `signoff` in both modes (verdict PASS, 30 checks passed) | +0.356 (`signoff`); +0.160 (own extraction) | 0 (`signoff`) | +0.082 fast (`signoff`); +0.081 (fast, own extraction) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,741 placed | 1.652 | 53.22% |
+| [014](014_clean_checkout_release.rst) | eabfa15 (release 1.0) | `make signoff` in a clean clone from an empty build folder: every stage, GDS, views and `signoff` in both modes (verdict PASS, 31 checks passed; own layout check fails at 53.22%) | +0.356 (`signoff`); +0.160 (own extraction); -0.510 (global route) | 0 (`signoff`) | +0.082 fast (`signoff`) | 0 | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 86,741 placed | 1.652 | 53.22% |
+| [015](015_shared_ties_clock_leaves.rst) | 3c4d73c to detailed route; deb6625 from the ECO on | `make signoff` in a clean clone, the stages from the ECO on redone after two flow fixes: GDS, views and `signoff` in both modes (verdict PASS, 29 checks passed; own checks pass) | +0.427 (`signoff`); +0.294 (own extraction, after three ECO rounds); +0.064 (before them); -0.404 (global route) | 0 (`signoff`) | +0.070 fast (`signoff`); +0.023 (fast, own extraction) | 0 congested tiles | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 84,507 final without fill | 1.582 | 52.13% |
 
 ## Mutant survivors
 
