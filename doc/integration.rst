@@ -26,16 +26,20 @@ The figures in this version come from run 012, the release candidate on the
 frozen outline. Its database was rebuilt from synthesis by the flow and RTL
 of commit ``1e2c5a9``, and its ECO ran three rounds with the flow of commit
 ``959a0bf``. The hand-off views were built from the final database by ``make
-views``, and the abstract LEF and both Liberty views in the repository are
+views``, and the abstract LEF and both Liberty views of that run are
 those of commit ``0d80680``. The tables taken from the database were printed
 by ``scripts/integration_figures.tcl`` of commit ``f5a8bc0``, and the model
 comparison was run with ``scripts/compare_models.tcl`` of the same commit. A
 figure is the flow's own unless a sign-off run is named. Figures of runs 005
 and 009 are given only for comparison and are marked as such.
 
-The released database is run 013's, which is run 012's final database with
+Release 1.1 changes some of these figures: section 10 gives those of run
+015, whose views are the ones in the repository. Sections 1 to 9 describe
+release 1.0.
+
+The released database of release 1.0 is run 013's, which is run 012's final database with
 31 buffers placed beside SRAM input pins by the ``pins`` stage of commit
-``77d5c36``. The views in the repository are run 013's (commit
+``77d5c36``. The views of release 1.0 are run 013's (commit
 ``4a660da``). Its abstract LEF equals run 012's, and the buffers leave the
 outline, pins, straps, chains and clock tree as tabled here.
 
@@ -794,3 +798,230 @@ fast-corner slack of the views' timing check against the flow's final stage
 (section 7). The chip grid's pitch of 200 um is an assumption of section
 2.1. Every coordinate in this version was printed on run 012's final
 database, which run 013 changes only by the 31 buffers beside the SRAM pins.
+
+10 Release 1.1: Run 015
+=======================
+
+Release 1.1 hands over run 015's database, on the same RTL, constraints,
+outline and pins as release 1.0. The flow shares tie cells, builds the
+clock tree's leaves from ``sg13g2_buf_4``, keeps ECO rounds by their total
+negative slack, and moves early port-register clock groups toward the
+register mean in a new stage, ``portclk``. The views in the repository are
+run 015's (commit ``deb6625``). This section gives every figure of the
+sections above that run 015 changes; a table or figure not named here was
+printed again on run 015's final database and is unchanged.
+
+Run 015 was built by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
+clean clone: from synthesis to detailed routing at commit ``3c4d73c``, and
+from the ECO on, in the same clone, at ``deb6625``. Its sign-off run at
+``deb6625`` ended SIGNOFF PASS in both modes, with 29 checks passed and lock, frozen,
+levels, faults and record not applicable, and the own checks passed. The tables below were printed by
+``scripts/integration_figures.tcl``, ``scripts/plan_figures.tcl`` and
+``make model-check`` of ``deb6625`` on its final database and views.
+
+10.1 Unchanged
+--------------
+
+The outline (section 1.1), the pin tables and pin shapes (section 1.2),
+the TopMetal1 straps (section 2), the power feed points (section 2.1) and
+the places of the pass-through flops (section 6) are the same as printed
+on run 012's database. The scan chains keep their flops and pins; the
+buffers on them differ (section 10.4).
+
+10.2 Power and IR drop
+----------------------
+
+The sign-off run analysed the drop as in section 2.1, with the same 432
+feed points on each net. Both worst points lie on a clock buffer of the
+``core_clk`` tree (``delaybuf_86_core_clk``), north of the window SRAMs.
+
+===  ==========  =========  =========  ====================
+Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
+===  ==========  =========  =========  ====================
+VDD  1.42        0.118      3          739.44, 1798.77
+VSS  0.991       0.083      3          739.44, 1795.89
+===  ==========  =========  =========  ====================
+
+The power of the same run, over the same workload run of 1,875,688 ns at
+the typical corner with 100% annotation of 294,804 pins, is listed below.
+
+=============  ==========  ==================
+Group          Power (mW)  Release 1.0 (mW)
+=============  ==========  ==================
+Sequential     41.68       42.09
+Combinational  6.91        7.01
+Clock          35.56       52.68
+SRAM macros    1.53        1.53
+Total          85.68       103.30
+=============  ==========  ==================
+
+Of the total, 64.87 mW is internal, 20.78 mW switching and 0.03 mW leakage
+power. The smaller clock leaves take 17 mW from the clock network.
+
+10.3 Clocks
+-----------
+
+The insertion delays from each clock pin, measured as in section 3.2, are
+listed below.
+
+========  ======  ========  ======  =====  ========  =========  ========
+Clock     Corner  Sinks     Derate  Pins   Min (ns)  Mean (ns)  Max (ns)
+========  ======  ========  ======  =====  ========  =========  ========
+core_clk  slow    register  late    13648  3.935     4.424      4.838
+core_clk  slow    register  early   13648  3.482     3.926      4.303
+core_clk  slow    sram      late    10     2.842     3.207      3.452
+core_clk  slow    sram      early   10     2.530     2.853      3.072
+ring_clk  slow    register  late    158    0.605     0.617      0.626
+ring_clk  slow    register  early   158    0.525     0.535      0.543
+core_clk  fast    register  late    13648  1.763     1.973      2.201
+core_clk  fast    register  early   13648  1.545     1.736      1.941
+core_clk  fast    sram      late    10     1.319     1.449      1.543
+core_clk  fast    sram      early   10     1.167     1.279      1.362
+ring_clk  fast    register  late    158    0.249     0.260      0.269
+ring_clk  fast    register  early   158    0.213     0.221      0.229
+========  ======  ========  ======  =====  ========  =========  ========
+
+The core_clk registers arrive about 0.3 ns later at the slow corner and
+0.13 ns later at the fast corner than in run 012, because the leaf buffers
+are smaller. Their spread with the late derate is 0.903 ns at the slow
+corner (run 012: 1.068 ns). The SRAM clock pins lead the register mean by
+0.972 to 1.582 ns at the slow corner and 0.430 to 0.654 ns at the fast
+corner, against the 0.84 and 0.35 ns that the SRAM input hold needs
+(Reverse-Link Demodulator Specification, section 11.2).
+
+The mean arrival that the port budgets count from, and the port register
+farthest from it, are given by run 015's sign-off clocks check as below.
+
+========  ========  =========  ==============  ========================
+Clock     Corner    Mean (ns)  Port registers  Farthest from mean (ns)
+========  ========  =========  ==============  ========================
+core_clk  slow      4.177      467             0.289
+core_clk  typical   2.668      467             0.195
+core_clk  fast      1.856      467             0.144
+ring_clk  slow      0.576      35              0.007
+ring_clk  typical   0.365      35              0.007
+ring_clk  fast      0.241      35              0.007
+========  ========  =========  ==============  ========================
+
+For balancing against the chip tree, the core_clk mean is 0.29 ns later at
+the slow corner and 0.12 ns later at the fast corner than in release 1.0.
+The worst clock slew is 84.01 ps at the typical corner.
+
+The pass-through's two data stages hang on clock gates high in the tree.
+On run 015's routed database their 256 flops arrived 0.78 and 0.72 ns
+before the register mean at the slow corner, and the first sign-off run
+failed the port-register check there (0.793 ns against 0.5 ns). The
+``portclk`` stage put six ``sg13g2_buf_2`` ahead of the east gate's clock
+pin and five ahead of the west gate's, which brought them to 0.19 and
+0.23 ns before the mean by the flow's own timing.
+
+10.4 Scan
+---------
+
+The chains keep their flops, clocks and pins (section 5). The buffers that
+repair put on them are listed below.
+
+=====  =====  ====================
+Chain  Flops  Buffers on the chain
+=====  =====  ====================
+0      1949   94
+1      1951   152
+2      1949   83
+3      1950   175
+4      1949   264
+5      1951   259
+6      1949   111
+7      158    4
+=====  =====  ====================
+
+The scan shift simulation of the own checks (``scripts/scan_shift_sim``)
+passed through all eight chains on run 015's final database.
+
+10.5 Pass-through slack
+-----------------------
+
+The slack of each part of the pass-through, printed as in section 6, is
+listed below.
+
+==================  ================  ===============  ================  ===============
+Segment             Setup, slow (ns)  Hold, slow (ns)  Setup, fast (ns)  Hold, fast (ns)
+==================  ================  ===============  ================  ===============
+Pins to east stage  +1.564            +0.582           +3.215            +0.189
+East to west stage  +6.493            +0.351           +8.059            +0.102
+West stage to pins  +2.327            +0.804           +3.603            +0.267
+==================  ================  ===============  ================  ===============
+
+The later clock of both stages gives the inputs 0.3 ns more setup and the
+outputs 0.6 ns less than in run 012. The scan inputs of the east stage's
+flops, fed by flops of the decoder in the same chain, carry the block's
+worst hold at the fast corner in the sign-off run (section 10.7).
+
+10.6 Views
+----------
+
+The views of run 015 were built by ``make views`` on its final database,
+and the checks of that target passed: the LEF of 2,038.08 x 3,262.14 um
+with 488 pins, 27 straps of each supply and obstructions on Metal1 to
+TopMetal1; the GDS's top cell of the same size; the power netlist, SPEF
+and stand-alone SDC giving the project's own slack in both modes at both
+corners (func setup +0.2942 ns slow, hold +0.0226 ns fast, the same as the
+project's own timing); and 662 arcs for 486 signal ports in both Liberty
+views.
+
+``make model-check`` on run 015's views gave the rows below (model and
+power netlist with its SPEF, both under the model's conditions, as in
+section 7.1).
+
+======  ========  ===================  ==============  ======  =======  ======
+Corner  Clock     Check                Port            Model   Netlist  Diff
+======  ========  ===================  ==============  ======  =======  ======
+slow    core_clk  setup at input       ant_data[0]     -2.318  -2.318   0.000
+slow    core_clk  hold at input        ant_data[0]     2.513   2.513    0.000
+slow    core_clk  clock to output max  soft_valid      6.082   6.094    -0.012
+slow    core_clk  clock to output min  soft_valid      6.082   5.862    +0.220
+slow    ring_clk  setup at input       ring_in_valid   0.769   0.769    0.000
+slow    ring_clk  hold at input        ring_in_valid   -0.523  -0.523   0.000
+slow    ring_clk  clock to output max  ring_out_valid  0.942   0.955    -0.013
+slow    ring_clk  clock to output min  ring_out_valid  0.942   0.923    +0.019
+fast    core_clk  setup at input       ant_data[0]     -1.139  -1.139   0.000
+fast    core_clk  hold at input        ant_data[0]     1.234   1.234    0.000
+fast    core_clk  clock to output max  soft_valid      2.584   2.588    -0.004
+fast    core_clk  clock to output min  soft_valid      2.584   2.482    +0.102
+fast    ring_clk  setup at input       ring_in_valid   0.296   0.296    0.000
+fast    ring_clk  hold at input        ring_in_valid   -0.200  -0.200   0.000
+fast    ring_clk  clock to output max  ring_out_valid  0.402   0.407    -0.005
+fast    ring_clk  clock to output min  ring_out_valid  0.402   0.391    +0.011
+======  ========  ===================  ==============  ======  =======  ======
+
+Setup and hold at the inputs agree, and the early clock-to-output lies
+0.220 ns (slow) and 0.102 ns (fast) under the model, as in release 1.0.
+
+10.7 Checks and open items
+--------------------------
+
+Run 015's sign-off run passed every check of section 8.1 with the item
+counts given there, and additionally the port-register check at all three
+corners (section 10.3). Its slack figures in the functional mode are listed
+below; the shift mode gives the same hold figures.
+
+========  ==========  =========  =================  ================
+Corner    Setup (ns)  Hold (ns)  Output setup (ns)  Output hold (ns)
+========  ==========  =========  =================  ================
+Slow      0.427       0.260      2.286              0.416
+Typical   2.383       0.136      3.108              0.231
+Fast      3.245       0.070      3.585              0.116
+========  ==========  =========  =================  ================
+
+The worst setup endpoint is the H-ARQ write enable of section 9, and the
+worst hold at every corner is a scan input of the pass-through's east
+stage (``u_decoder.g_bins[2].drc_bin[286]`` to
+``u_passthru.east_data[31]``). No pin is over a slew, capacitance or fanout
+limit at any corner (worst slew 0.492 ns at the slow corner, at
+``u_harq1.u_sram/A_DIN[13]``). What was not checked is as in section 8.2.
+
+The open items of section 9 stand, with these figures for run 015: setup
++0.427 ns, fast hold +0.070 ns (+0.023 ns by the flow's own timing and the
+views' timing check), the core_clk spread 0.903 ns with the late derate at
+the slow corner, 52.13% utilization, which now passes the project's own
+layout check, and three ECO rounds followed by 44 SRAM pins buffered by the
+``pins`` stage and 11 clock buffers by the ``portclk`` stage.

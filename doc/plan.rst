@@ -837,6 +837,15 @@ SRAM pins of every net over 0.50 ns at the slow corner (50 pins on 31 nets
 in run 013), and run 013's sign-off run passes electrical with a worst SRAM
 input slew of 0.502 ns (``A_WEN`` of ``u_harq4``).
 
+Run 015 (release 1.1) gives a lead of 0.972 to 1.582 ns at the slow corner
+and 0.430 to 0.654 ns at the fast corner, by the same measure on its final
+database (register mean 4.424 and 1.973 ns). The worst SRAM pin margins
+that ``scripts/plan_figures.tcl`` prints on it are setup 0.294 ns on the
+same write enable (``u_harq3``), hold 0.383 ns slow and 0.156 ns fast at
+the window SRAMs' ``B_DIN``, and 2.088 ns on the 1024x64 read. Its
+``pins`` stage buffered 44 pins on 25 nets, and its sign-off run passes
+electrical.
+
 12 Clocks and Resets
 ====================
 
@@ -884,6 +893,24 @@ The port budgets count from the mean arrival (section 15.5), and the SRAM
 clock pins arrive early on purpose (section 11.2). The slow and fast
 insertion delays of ``core_clk`` differ by a factor of 2.2, so a chip tree
 that balances the block against its neighbours must do so at both corners.
+
+Run 015 (release 1.1) builds the leaves of the core tree from
+``sg13g2_buf_4`` in place of ``sg13g2_buf_16``, which takes the tree's
+buffer area from 158,887 to 107,757 um2 and adds about 0.3 ns of insertion
+delay at the slow corner. Its trees, measured as above on its final
+database, are listed below. The pass-through's two clock gates carry six
+and five ``sg13g2_buf_2`` of the ``portclk`` stage ahead of their clock
+pins, which keep their 256 flops within 0.5 ns of the mean (Reverse-Link
+Demodulator Integration Notes, section 10.3).
+
+============  ======  =========  ========  =========  ========  ===========
+Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
+============  ======  =========  ========  =========  ========  ===========
+``core_clk``  Slow    13,648     3.935     4.424      4.838     0.903
+``core_clk``  Fast    13,648     1.763     1.973      2.201     0.438
+``ring_clk``  Slow    158        0.605     0.617      0.626     0.021
+``ring_clk``  Fast    158        0.249     0.260      0.269     0.020
+============  ======  =========  ========  =========  ========  ===========
 
 Run 012's sign-off run gives the mean arrival at three corners and the
 distance of the port registers from it, as listed below. Its
@@ -1038,6 +1065,15 @@ netlist. The size check of run 012's sign-off run passes with 65,004
 synthesized cells, buffers and ties aside, against the 62,000 planned in the
 locked limits and the check's bound of 93,000.
 
+Run 015 (release 1.1) shares tie cells (one for up to 8 loads within a
+60 um tile, 2,585 ties to 489) and builds the clock tree's leaves from
+``sg13g2_buf_4``. Its final database holds 1,581,524 um2 of standard cells
+without fill, by ``scripts/area_by_kind.tcl``: flops 877,504 um2, logic
+418,789, clock tree 107,757, placement repair 70,159, electrical repair
+39,530, logic buffers 28,842, hold 21,963, antenna diodes 5,220, clock
+gates 4,318, ties 3,549, port buffers 3,357 and 536 um2 of SRAM-pin,
+scan and timing buffers, 84,507 cells in all.
+
 15 Floorplan
 ============
 
@@ -1080,6 +1116,11 @@ and the layout-target script reports it as a miss. The outline for 53% would
 need a die of 6,679,605 um2, outside the die-area goal of the locked limits,
 so the outline stays as frozen and the miss remains open. Run 012's sign-off
 run gives the same utilization (53.21%) and passes the die-area goal.
+
+Run 015 (release 1.1) fills the frozen outline to 52.13% by
+``scripts/check_layout_targets.tcl`` (``TARGET_STAGE=routed``) on its
+final database, so the layout-target check passes, with 0.87 points
+(about 56,000 um2 of cells) in hand.
 
 15.2 H-ARQ strip
 ----------------
@@ -1260,6 +1301,26 @@ the layout itself and takes the port budgets' reference register from its
 own arrivals, so its port figures differ from the table above by up to
 0.05 ns.
 
+Run 015 (release 1.1) leaves the margins below, printed the same way on its
+final database. The pass-through's clock is later than in run 012 (section
+12.1), which gives its inputs more setup and its outputs less
+(``txbus_in_*`` 1.475 to 1.616 ns, ``txbus_out_*`` 2.758 to 2.275 ns).
+
+=================================  ==========  ============  ===========
+Ports                              Clock       Setup slack   Hold slack
+                                               slow (ns)     fast (ns)
+=================================  ==========  ============  ===========
+``ant_data``, ``ant_strobe``       core_clk    2.398         0.078
+``txbus_in_*``                     core_clk    1.616         0.175
+``txbus_out_*``                    core_clk    2.275         0.281
+``soft_*`` outputs                 core_clk    3.131         0.299
+``soft_ready``                     core_clk    0.610         0.084
+``mac_*`` inputs                   core_clk    0.669         0.089
+``mac_*`` outputs                  core_clk    3.802         0.205
+``ring_in_*``                      ring_clk    27.667        0.292
+``ring_out_*``                     ring_clk    28.357        0.148
+=================================  ==========  ============  ===========
+
 16 Power
 ========
 
@@ -1326,6 +1387,14 @@ Total          103.30
 
 Of the total, 79.85 mW is internal, 23.42 mW switching and 0.03 mW leakage
 power. The clock network takes half of it.
+
+Run 015's sign-off run (release 1.1, commit ``deb6625``, SIGNOFF PASS)
+gives 85.68 mW on the same workload run: sequential 41.68, combinational
+6.91, clock 35.56 and SRAM macros 1.53 mW. The smaller clock leaves of
+section 12.1 take 17 mW from the clock network. Its drop is 1.42 mV
+(0.118%) on VDD and 0.991 mV (0.083%) on VSS, both at a clock buffer of the
+core tree at x = 739.44 um, y = 1,796 to 1,799 um, north of the window
+SRAMs.
 
 17 Verification
 ===============
