@@ -413,6 +413,7 @@ proc tree_pin_center {iterm} {
 proc designed_core_tree {sram_iterms} {
     global cts_sink_buffer cts_cluster_size tree_cluster_span tree_bottom_span \
         tree_max_wire tree_high_buffer tree_low_buffer tree_repeater tree_gate_cluster_size \
+        tree_gate_cluster_span \
         sram_branch_driver sram_group_span
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -426,7 +427,7 @@ proc designed_core_tree {sram_iterms} {
         }
     }
 
-    lassign [tree_clone_gates $tree_gate_cluster_size $span_dbu] gates clones
+    lassign [tree_clone_gates $tree_gate_cluster_size [expr {int($tree_gate_cluster_span * $dbu)}]] gates clones
     puts "clock-tree: $gates clock gates, $clones clones for register clusters"
     set leaf_buffers [tree_leaf_buffers $clock_net $cts_sink_buffer $cts_cluster_size $span_dbu]
     puts "clock-tree: $leaf_buffers leaf buffers over the ungated registers"

@@ -233,10 +233,16 @@ proc fence_stage {name patterns way side depth_um margin_um} {
         set x2 [expr {$x1 + int($depth_um * $dbu)}]
     }
     # Registers in the order of their pins, then the gate, in slots on the
-    # site grid and in whole rows from the fence's middle outward, as many
-    # in a row as the fence's depth holds. Cells held FIRM are not moved by
-    # the legalizer, so each slot is legal as set: on a site, in a row, in
-    # the row's orientation.
+    # site grid, in whole rows centred on the fence's middle, and in columns
+    # from the pin edge inward. The rows cover the pins' span and a row
+    # beyond each end (for the gate and a last part-row), so that each
+    # register sits about level with its pin, with as few columns as that
+    # needs: run 016's second trial filled the fence's whole depth (four
+    # columns, starting at the fence's inner edge on the east side) in rows
+    # packed about the middle, and its farthest flops stood 102.69 and
+    # 106.77 um from their pins. Cells held FIRM are not moved by the
+    # legalizer, so each slot is legal as set: on a site, in a row, in the
+    # row's orientation.
     set site [[lindex [$block getRows] 0] getSite]
     set row_height [$site getHeight]
     set site_width [$site getWidth]
@@ -252,7 +258,13 @@ proc fence_stage {name patterns way side depth_um margin_um} {
     }
     set pitch [expr {(($widest + $site_width - 1) / $site_width + 2) * $site_width}]
     set first_x [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-    set per_row [expr {max(1, ($x2 - $first_x) / $pitch)}]
+    set fit_per_row [expr {max(1, ($x2 - $first_x) / $pitch)}]
+    set pin_rows [expr {max(1, ([tcl::mathfunc::max {*}$pin_y] - [tcl::mathfunc::min {*}$pin_y]) / $row_height + 3)}]
+    set per_row [expr {min($fit_per_row, ([llength $cells] + $pin_rows - 1) / $pin_rows)}]
+    if {$side eq "east"} {
+        # Columns end at the fence's east edge, the pins' side
+        set first_x [expr {[$core xMin] + (($x2 - $per_row * $pitch - [$core xMin]) / $site_width) * $site_width}]
+    }
     set rows_used [expr {([llength $cells] + $per_row - 1) / $per_row}]
     set first_row [expr {max(($y1 - [$core yMin] + $row_height - 1) / $row_height, \
         (($y1 + $y2) / 2 - [$core yMin]) / $row_height - $rows_used / 2)}]
@@ -275,9 +287,10 @@ proc fence_stage {name patterns way side depth_um margin_um} {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    puts [format "Pass-through %s stage: %d registers and %d gate(s), %.0f um2 in a fence of %.1f x %.1f um" \
+    puts [format "Pass-through %s stage: %d registers and %d gate(s), %.0f um2 in a fence of %.1f x %.1f um, %d columns from x %.2f um, %d rows from y %.2f um" \
         $side [llength $registers] [expr {[llength $members] - [llength $registers]}] $area \
-        [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+        [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}] \
+        $per_row [expr {double($first_x) / $dbu}] $rows_used [expr {double([$core yMin] + $first_row * $row_height) / $dbu}]]
     return [list $name [list $x1 $y1 $x2 $y2] $members]
 }
 

@@ -134,7 +134,13 @@ set pass_stage_margin      60.0
 # 8 registers within tree_cluster_span (half perimeter, um), Liberty's fanout
 # limit of 8 binding clocks as well: sg13g2_buf_4 over ungated registers, and
 # a clock gate or one of its clones over at most tree_gate_cluster_size of
-# its registers, since the gate (one size only) is slower than the buffer.
+# its registers within tree_gate_cluster_span, since the gate (one size
+# only) is weaker than the buffer. Run 016's second trial gave the gates up
+# to 5 registers within 150 um: once extracted, 3,817 register clock pins
+# behind gates read 0.155 to 0.222 ns at the slow corner (the ECO's limit is
+# 0.150 there), and the ECO put 794 buffers below the gates. The wire of
+# such a net outweighs its five clock pins, so the span shrinks with the
+# count.
 # Bottom buffers take at most 8 leaf drivers within tree_bottom_span; above
 # them the bottom buffers are split by count into up to 8 parts a level, and
 # no link of a level runs further than tree_max_wire without repeaters, the
@@ -142,7 +148,8 @@ set pass_stage_margin      60.0
 set cts_sink_buffer        sg13g2_buf_4
 set cts_cluster_size       8
 set tree_cluster_span      150
-set tree_gate_cluster_size 5
+set tree_gate_cluster_size 3
+set tree_gate_cluster_span 80
 set tree_bottom_span       250
 set tree_max_wire          700
 set tree_high_buffer       sg13g2_buf_16
