@@ -1026,18 +1026,26 @@ as follows. Liberty's fanout limit of 8 binds every level.
   most 8 within a half perimeter of 150 um, each cluster behind an
   sg13g2_buf_4: at least 1,088 leaf buffers. The 4,947 gated registers sit
   behind 140 clock gates, and each gate is cloned for every cluster of at
-  most 5 of its registers within 150 um, so that the gate itself is the leaf
-  driver: at least 990 gates and clones. The gate (sg13g2_slgcp_1, one size
-  only) is slower than the buffer on the same load, hence its smaller
-  cluster. Gated and ungated registers so stand at the same depth.
+  most 3 of its registers within a half perimeter of 80 um, so that the
+  gate itself is the leaf driver: at least 1,649 gates and clones. The gate
+  (sg13g2_slgcp_1, one size only) is weaker than the buffer on the same
+  load, hence its smaller cluster: with 5 registers within 150 um, the
+  clock pins behind the gates read 0.155 to 0.222 ns at the slow corner
+  once extracted, over the 0.150 ns that the flow holds there for the
+  typical corner's 150 ps, and the wire of such a net outweighs its five
+  clock pins. With 3 within 80 um the net's wire is about half as long and
+  its pins three fifths, so the slew at these pins is expected under
+  0.150 ns without buffers below the gates. Gated and ungated registers so
+  stand at the same depth.
 * Bottom buffers. The leaf drivers are clustered again, at most 8 within
-  250 um, behind an sg13g2_buf_8: at least 273 bottom buffers. The span
+  250 um, behind an sg13g2_buf_8: at least 343 bottom buffers (about 450
+  with the clusters that the span splits). The span
   keeps a bottom net from reaching across an SRAM: the H-ARQ capture flops
   stand in the channel rows between the SRAM pairs.
 * Upper levels. The bottom buffers are split by count along the longer
   side of their bounding box, into up to 8 parts a level, until each part
-  holds at most 8. With about 320 bottom buffers that is 8 parts of about
-  40, then about 48 parts of at most 7: a top buffer and two levels of
+  holds at most 8. With about 450 bottom buffers that is 8 parts of about
+  56, then about 56 parts of at most 8: a top buffer and two levels of
   sg13g2_buf_16, each at the centroid of its part. Every link of a level
   gets the same number of repeaters (sg13g2_buf_16), enough that no segment
   exceeds 700 um: the top's links to the eighths of the core reach about
