@@ -282,6 +282,29 @@ proc fence_stage {name patterns way side depth_um margin_um} {
         flow_fail "the $side pass-through stage does not fit its fence"
     }
 
+    # The rest of the fence's depth, beside the rows, is kept free for the
+    # tree's copies of the stage's clock gate. In run 017's first build the
+    # placer filled it, the copies were legalized up to 90 um from their
+    # flops, and the ECO's clock-pin buffers for them landed up to 140 um
+    # away: the west stage came 0.47 ns after the register mean.
+    set rows_y1 [expr {[$core yMin] + $first_row * $row_height}]
+    set rows_y2 [expr {$rows_y1 + $rows_used * $row_height}]
+    if {$side eq "east"} {
+        set strip [list $x1 $rows_y1 $first_x $rows_y2]
+    } else {
+        set strip [list [expr {$first_x + $per_row * $pitch}] $rows_y1 $x2 $rows_y2]
+    }
+    if {[lindex $strip 2] - [lindex $strip 0] < [[[ord::get_db] findMaster sg13g2_slgcp_1] getWidth]} {
+        flow_fail "the $side pass-through fence leaves no room for clock gate copies"
+    }
+    set before [$block getBlockages]
+    create_blockage -region [lmap value $strip {expr {double($value) / $dbu}}]
+    foreach blockage [$block getBlockages] {
+        if {$blockage ni $before} {
+            lappend ::gate_strips $blockage
+        }
+    }
+
     set area 0
     foreach inst $members {
         set master [$inst getMaster]
@@ -306,6 +329,7 @@ proc make_fence {name box members} {
     }
 }
 
+set gate_strips {}
 set fences [list \
     [fence_stage pass_east {txbus_in_data* txbus_in_valid} in east $pass_stage_depth $pass_stage_margin] \
     [fence_stage pass_west {txbus_out_data* txbus_out_valid} out west $pass_stage_depth $pass_stage_margin]]
@@ -370,6 +394,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 detailed_placement
+
+# The gate strips beside the pass-through rows open for the clock tree
+if {[llength $gate_strips] != 2} {
+    flow_fail "[llength $gate_strips] gate strips, not 2"
+}
+foreach blockage $gate_strips {
+    odb::dbBlockage_destroy $blockage
+}
 # No optimize_mirroring: two builds of the same commit on one machine gave
 # the same placed database and then a different tree database, where the
 # only difference was the orientation of a few cells after the tree stage's
