@@ -187,6 +187,14 @@ proc tree_clone_gates {max_size max_span} {
                 set net $gclk
             } else {
                 set clone [tree_new_inst [[$gate getMaster] getName] [$gate getName]_clone$index $x $y]
+                # The legalizer keeps cells out of a fence that are not in
+                # its group: the copies of a fenced gate join the group, or
+                # they land outside it (run 017's first build: up to 104 um
+                # from their flops, and 0.47 ns late behind the ECO's
+                # clock-pin buffers).
+                if {[$gate getGroup] ne "NULL"} {
+                    [$gate getGroup] addInst $clone
+                }
                 foreach iterm [$gate getITerms] {
                     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
                     [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]

@@ -282,11 +282,9 @@ proc fence_stage {name patterns way side depth_um margin_um} {
         flow_fail "the $side pass-through stage does not fit its fence"
     }
 
-    # The rest of the fence's depth, beside the rows, is kept free for the
-    # tree's copies of the stage's clock gate. In run 017's first build the
-    # placer filled it, the copies were legalized up to 90 um from their
-    # flops, and the ECO's clock-pin buffers for them landed up to 140 um
-    # away: the west stage came 0.47 ns after the register mean.
+    # The rest of the fence's depth, beside the rows, is kept free through
+    # placement for the tree's copies of the stage's clock gate, which join
+    # the fence's group (clock_tree.tcl).
     set rows_y1 [expr {[$core yMin] + $first_row * $row_height}]
     set rows_y2 [expr {$rows_y1 + $rows_used * $row_height}]
     if {$side eq "east"} {
