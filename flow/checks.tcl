@@ -95,3 +95,21 @@ proc check_supply_pins {} {
         flow_fail "[llength $missing] supply pins are unconnected, first [lrange $missing 0 9]"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net named like a cell makes the SPEF ambiguous and the netlist unreadable
+# to Yosys
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        flow_fail "[llength $clashes] nets are named like cells: [lrange $clashes 0 4]"
+    }
+}

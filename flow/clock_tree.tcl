@@ -107,10 +107,14 @@ proc tree_partition {items parts} {
         [tree_partition [lrange $sorted $first end] [expr {$parts - $first_parts}]]]
 }
 
+# A net never takes the name of a cell: in a SPEF, net:node and cell:pin
+# then read alike, and Yosys refuses such a netlist (run 017's first
+# builds named each buffer and its output net alike).
 proc tree_new_net {name} {
     set block [ord::get_db_block]
-    if {[$block findNet $name] ne "NULL"} {
-        flow_fail "clock tree: net $name exists already"
+    set name ${name}_net
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        flow_fail "clock tree: net $name exists already or names a cell"
     }
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK

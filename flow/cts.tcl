@@ -273,6 +273,7 @@ check_placement -verbose
 global_connect
 check_supply_pins
 check_constrained
+check_net_names
 
 write_db $stage_dir/$design_top.odb
 estimate_parasitics -placement
