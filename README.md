@@ -36,64 +36,44 @@ and parts at detailed route. On this machine, two clean builds of
 stage, where `optimize_mirroring` mirrored 38,572 cells in one and 38,573
 in the other from the same input; the first, routed globally, gave
 -0.389 ns against run 015's -0.404 ns. The flow since `49e5c01` leaves
-`optimize_mirroring` out; whether the routed databases then repeat is being
-measured (run 016, [runs/016_designed_clock_tree.rst](runs/016_designed_clock_tree.rst)).
+`optimize_mirroring` out, and two builds of one later commit on this
+machine then gave the same databases and views (run 017).
 Release 1.1's sign-off therefore stands for the build that made its views
 and is not reproduced by a rebuild of its commit. Release 1.2, to be signed
 off from an empty build folder with views that match, is not made yet.
 
-Work toward release 1.2 on `main` (run 016,
-[runs/016_designed_clock_tree.rst](runs/016_designed_clock_tree.rst)); the
-flow on `main` has not yet been built to GDS, so the table below is still
-release 1.1's:
-- Two builds of one commit on this machine part only where
-  `optimize_mirroring` mirrors a few cells differently; it is gone from the
-  flow (`49e5c01`). Detailed routing of one global-route database, run
-  twice at 8 threads, gave identical databases, and a third time with the C
-  library's AVX, AVX2, FMA and AVX-512 routines switched off gave the same
-  again. Every stage's stamp now also holds the kit's and platform's files
-  that the stages read and the tools' versions (`f989d86`).
-- `core_clk` is built by the flow's own script (`flow/clock_tree.tcl`,
-  specification section 12.4): gates cloned per cluster of at most 5
-  registers so that gated and ungated registers stand at the same depth,
-  11 cells from the pin to every register, SRAM branches of their own from
-  the root with a lead of 0.9 to 1.05 ns. On run 016's first trial (with a
-  sizing pass since removed) the tree stage gave 2.604 to 3.004 ns at the
-  slow corner (mean 2.801, against 4.409 from the tree builder) and
-  46,575 um2 less cell area.
-- The pass-through stages are found by query, set in legal slots in fences
-  at their pins and held through global placement (`7a2cfc7`), and the flow
-  reads the cell Liberty that sign-off reads (`49e5c01`).
-- The first trial (`49e5c01`) set the stages in after global placement;
-  the cells it displaced piled up beside the fences and its detailed
-  routing did not converge (2,833 violations after six iterations), so it
-  was stopped. The second trial (`7a2cfc7`, clean clone, empty build
-  folder) reached global route with 0 congested tiles, setup -0.095 ns and
-  fast hold +0.068 ns (flow's own timing), 1,528,191 um2 (51.3%), and
-  core_clk 2.674 to 3.372 ns at the slow corner (mean 2.849, spread
-  0.699 ns); its detailed routing converged (0 violations, 0 antenna nets,
-  2,371 s), and extracted it read setup +0.122 ns and hold +0.062 ns slow,
-  +0.028 ns fast before the ECO, with core_clk at 1.645 to 1.969 ns at the
-  slow corner (mean 1.736, spread 0.324 ns; `scripts/check_layout_targets.tcl`
-  passes, utilization 51.31%). The pass-through flops stand 102.69 to
-  106.77 um at most from their pins (2,468 um in release 1.1's flow). After
-  the ECO's first round: setup +0.405 ns, hold +0.179 ns slow and
-  +0.049 ns fast, core_clk spread 0.439 ns at the slow corner (mean
-  1.672 ns), 102 electrical violations left (flow's own timing). The build
-  was stopped in the ECO's second round.
-- Open in that work: the core_clk spread is 0.642 ns in the second
-  trial's tree stage and 0.699 ns at its global route (aim 0.4, at most
-  0.5). The upper levels split the bottom buffers by count, not by the
-  macros between them, so a part can hold H-ARQ capture flops of two
-  channels 700 um apart, or registers on both sides of the window SRAMs.
-  The mean is set by the farthest SRAM pair's branch (four pad buffers on
-  the register trunk), and the lead, tuned on the estimates, came out
-  0.586 ns at the slow corner once extracted (0.84 ns planned). The ECO's
-  clock-slew repair put 794 buffers below clock gates (the gates, one size
-  only, are too weak for five registers at its 0.150 ns limit). The
-  pass-through flops stand up to 106.77 um from their pins (aim 100). The
-  sign-off power, timing and correlation of this flow wait for a complete
-  build.
+Work toward release 1.2 on `main` (runs 016 and 017); the table below is
+still release 1.1's, and no build of `main` has been signed off:
+- Two clean builds of `e7bd68c`, side by side on one machine from empty
+  build folders, gave the same output at every stage and the same views
+  byte for byte (run 017,
+  [runs/017_release_builds.rst](runs/017_release_builds.rst)). Detailed
+  routing of one global-route database repeats as well (run 016).
+- Those builds cannot be released: the designed `core_clk` network named
+  each buffer and its output net alike, so the SPEF reads 1,001 or more
+  nodes as cell pins and sign-off's Yosys refuses the netlist (`rtl`,
+  `structure`, `equiv` and `crossings` stop), and `make views` fails its
+  timing check. `d771f71` renames the nets and makes the tree stage stop
+  on any net named like a cell; it has not been built to the end yet.
+- By the flow's own timing, on those incomplete clock-net parasitics, the
+  builds of `e7bd68c` end at setup +0.272 ns (aim +0.30) and fast hold
+  +0.080 ns; `scripts/check_layout_targets.tcl` passes with core_clk mean
+  1.629 ns and spread 0.476 ns at the slow corner (at most 3.0 and 0.5 ns,
+  aim 0.4) and 51.82% utilization; the pass-through flops stand at most
+  68.73 um from their pins (release 1.1: about 1.6 mm); `portclk` moves
+  nothing and logs so. A sign-off run on the same database, for figures,
+  read setup +0.261 ns and fast hold +0.084 ns (within 0.011 ns of the
+  flow's final stage).
+- The flow reads the cell Liberty that sign-off reads (`49e5c01`), leaves
+  `optimize_mirroring` out (`49e5c01`), and every stage's stamp holds the
+  kit's and platform's files that it reads and the tools' versions
+  (`f989d86`).
+- Open in that work: no sign-off power figure for the designed network
+  yet; the SRAM lead, set on placement estimates, comes out 0.599 ns at the
+  slow corner once extracted (0.84 ns derived; hold met by the flow's own
+  timing); the upper tree levels are split by count, not by macros; the
+  OpenROAD-side SPEF check of `make views` misses warnings that OpenROAD
+  prints through its logger (the OpenSTA-side check caught them).
 
 Release 1.1 (tag `v1.1`) hands over this state: the views in `views/`
 (run 015's), the integration notes in
@@ -203,9 +183,9 @@ Open:
   machine the router repeats exactly (run 016); the path by which the other
   machine's route parted was not found.
 - The core_clk spread: 0.903 ns on release 1.1 (run 015). The designed
-  network on `main` reached 0.395 ns in the tree stage's estimates and about
-  0.73 ns with global-route parasitics (run 016); the links round the window
-  SRAMs are the late ones (aim 0.4 ns, at most 0.5).
+  network on `main` reached 0.476 ns at the slow corner on run 017's final
+  database (at most 0.5, aim 0.4), on clock-net parasitics that the name
+  clash left incomplete.
 - Fast-corner hold is +0.070 ns in sign-off (+0.023 ns by the flow's own
   timing), on scan inputs of the pass-through's east stage, which the
   `portclk` stage's later clock brought down from +0.082 ns at release 1.0.
@@ -216,12 +196,15 @@ Open:
   sign-off with the flow platform's copy, which has no pin-capacitance
   ranges, so the flow read setup 0.13 to 0.20 ns worse (run 015: +0.294
   against +0.427 ns). The flow on `main` reads the platform's copy
-  (`49e5c01`); how close its final stage comes to sign-off is not yet
-  measured.
+  (`49e5c01`); on run 017's database the flow's final stage and a sign-off
+  run agreed within 0.011 ns (setup) and 0.004 ns (fast hold), both on the
+  same incomplete clock-net parasitics.
 - In release 1.1 the pass-through stages sit together near the east edge,
   so each output bit runs about 1.6 mm to the west edge (integration notes,
   section 6; 2,468 um from flop to pin on a clean build of `e9cbe34`). The
-  flow on `main` holds each stage at its pins; it has not been routed yet.
+  flow on `main` holds each stage at its pins: 68.73 um at most in run
+  017's routed builds. The specification's paragraph on the deviation
+  (section 15.3) stays until release 1.2 replaces release 1.1.
 - The H-ARQ combiner's SRAM select (`combine_ram` to `combine_data`, 27
   levels) is the second worst setup group (+0.337 ns by the flow's own
   timing on run 015); no registered select or proven multicycle exception
