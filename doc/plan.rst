@@ -1115,6 +1115,20 @@ and hold was still met at both corners (+0.062 ns slow, +0.028 ns fast) by
 the flow's own timing before its ECO. Setting the lead on the estimates is
 so not enough; it is open.
 
+Run 017's builds (commit ``e7bd68c``, gates copied for every 3 registers
+within 80 um) made 1,175 leaf buffers, 1,829 gated leaf drivers (140 gates
+and 1,689 copies, against at least 1,649 derived above), 445 bottom
+buffers (about 450 derived), 65 buffers and 72 repeaters above them and a
+trunk of two repeaters. With the placement estimates the registers arrived
+at 2.471 to 3.165 ns at the slow corner (mean 2.750, about 2.7 to 2.8
+derived). On the final database ``scripts/check_layout_targets.tcl`` gave
+1.561 to 2.037 ns (mean 1.629, spread 0.476 ns), and 177 register clock
+pins were over 0.150 ns at the slow corner before the ECO (3,817 with 5
+registers a gate). Those builds named each tree buffer and its output net
+alike, so every extracted figure of theirs rests on clock nets whose
+parasitics were read in part only; the flow since ``d771f71`` names the
+nets apart.
+
 13 Scan and Clock Gating
 ========================
 
