@@ -213,9 +213,9 @@ Open:
   in [runs/README.md](runs/README.md). The reset value of the finger-state
   file's read selects reaches no lane output, so only the file's
   `read_select` assertion guards it (design review, section 6.1).
-- `make ci` took 24 min 18 s (`.ci/run` on a clean clone of `7a2cfc7`,
-  with an empty HOME and a flow build running beside it; 20 min 7 s on
-  `deb6625` with nothing else running), against the aim of 20 min.
+- `make ci` took 20 min 48 s (`.ci/run` on a clean clone of `92b0b9b`,
+  with an empty HOME and a flow build and a sign-off run beside it; 20 min
+  7 s on `deb6625` with nothing else running), against the aim of 20 min.
 
 ## Tools
 
@@ -228,7 +228,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`). A clean clone of `7a2cfc7` passed `.ci/run` in 1,458 s with a flow build running beside it (`deb6625`: 1,207 s with nothing else running) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`). A clean clone of `92b0b9b` passed `.ci/run` in 1,248 s with a flow build and a sign-off run beside it (`deb6625`: 1,207 s with nothing else running) |
 | `make place` | Synthesis, floorplan, scan, power grid and placement under `build/rld/` |
 | `make check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
