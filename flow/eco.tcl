@@ -24,8 +24,14 @@ set_propagated_clock [all_clocks]
 # worst endpoint (u_harq.stream_qpsk to u_harq3.u_sram/A_WEN) read +0.064 ns
 # before the round, which found no setup violation on its estimates, and
 # -0.075 ns once the 881 changed nets were routed and extracted (0.139 ns).
+# The margin is the release's setup aim (+0.30 ns at the slow corner,
+# flow and sign-off) plus that loss. At 0.15 a build of d771f71 ended at
+# +0.252 ns: its worst path (u_harq.combine_ram[2] to combine_data[24])
+# runs through a sg13g2_buf_2 and eight sg13g2_buf_1 in series from placement
+# (3.99 ns of its 7.95 ns data path), which repair_timing left alone as it
+# met 0.15.
 set eco_hold_margin   $hold_margin
-set eco_setup_margin  0.15
+set eco_setup_margin  0.45
 
 # One round a session. In run 005 a second round in the first round's
 # session stopped inside repair_timing -setup with GRT-0703 (no routed
