@@ -1042,10 +1042,17 @@ as follows. Liberty's fanout limit of 8 binds every level.
   with the clusters that the span splits). The span
   keeps a bottom net from reaching across an SRAM: the H-ARQ capture flops
   stand in the channel rows between the SRAM pairs.
-* Upper levels. The bottom buffers are split by count along the longer
-  side of their bounding box, into up to 8 parts a level, until each part
-  holds at most 8. With about 450 bottom buffers that is 8 parts of about
-  56, then about 56 parts of at most 8: a top buffer and two levels of
+* Upper levels. The bottom buffers are cut into compact parts, up to 8 a
+  level, until each part holds at most 8. Each cut runs along x or y at
+  the count that gives the two halves the smallest sum of half perimeters
+  while each half still fits its parts, so that a cut runs through an SRAM
+  or an empty band rather than across the members on either side of it
+  (cut at the median count, one lowest-level net spanned both sides of the
+  west window SRAMs, 254 x 499 um, and a port register behind it came
+  0.52 ns after the register mean at the slow corner). A part is cut into
+  as many parts as hold it at 85% of the next level's capacity. With about
+  450 bottom buffers that is 8 parts of at most 64, then about 60 parts of
+  at most 8: a top buffer and two levels of
   sg13g2_buf_16, each at the centroid of its part. Every link of a level
   gets the same number of repeaters (sg13g2_buf_16), enough that no segment
   exceeds 700 um: the top's links to the eighths of the core reach about

@@ -13,10 +13,10 @@
 # registers stand at the same depth by construction. Bottom buffers take the
 # leaf drivers in clusters by position (at most eight within a span, so that
 # no bottom net reaches across a macro). Above them the bottom buffers are
-# split by count along the longer side, into up to eight parts a level,
-# until each part holds at most eight; each part gets one buffer at the
-# centroid of its members, so every leaf driver has one buffer at each level
-# above it. Each link of a level gets the same number of repeaters, enough
+# cut into compact parts, up to eight a level, at the cuts that keep the
+# parts' boxes smallest (tree_partition), until each part holds at most
+# eight; each part gets one buffer at the centroid of its members, so every
+# leaf driver has one buffer at each level above it. Each link of a level gets the same number of repeaters, enough
 # for the level's longest link. The SRAM clock pins get branches of their own
 # from the root (cts.tcl sets their lead). The buffers keep the sizes of
 # their level: run 016 sized them by arrival after the build, and one
@@ -88,23 +88,79 @@ proc tree_cluster {items max_size max_span} {
         [tree_cluster [lrange $sorted $first end] $max_size $max_span]]
 }
 
-# Exactly `parts` compact parts of near-equal count (some empty when there
-# are fewer items than parts)
-proc tree_partition {items parts} {
+# Half perimeter of the bounding box of items {x y ...} (dbu)
+proc tree_half_perimeter {items} {
+    lassign [tree_bbox $items] x1 y1 x2 y2
+    return [expr {($x2 - $x1) + ($y2 - $y1)}]
+}
+
+# At most `parts` compact parts of at most `cap` items each, by halving.
+# Each cut is taken along x or y, at the count that gives the two halves
+# the smallest sum of half perimeters while each half still fits its parts
+# at `cap` items a part. A cut at the median count alone (run 017 and the
+# build of d771f71) put bottom buffers from both sides of the west window
+# SRAMs under one node: that star net spanned 254 x 499 um, its far loads
+# arrived 0.45 ns late at the slow corner, and a port register behind it
+# came 0.52 ns after the register mean, over the 0.5 ns that sign-off
+# allows port registers. Where a macro or an empty band lies between
+# members, the cut through it shrinks both boxes most. Ties keep the cut
+# nearest the balanced count, then x before y, so the result is the same
+# from run to run.
+proc tree_partition {items parts cap} {
     set n [llength $items]
     if {$parts <= 1 || $n <= 1} {
-        set result [list $items]
-        for {set i 1} {$i < $parts} {incr i} {
-            lappend result {}
-        }
-        return $result
+        return [list $items]
     }
     set first_parts [expr {$parts / 2}]
-    set first [expr {int(round(double($n) * $first_parts / $parts))}]
-    set sorted [tree_sort_long_side $items]
+    set second_parts [expr {$parts - $first_parts}]
+    set balanced [expr {int(round(double($n) * $first_parts / $parts))}]
+    set k_min [expr {max(1, $n - $second_parts * $cap)}]
+    set k_max [expr {min($n - 1, $first_parts * $cap)}]
+    if {$k_min > $k_max} {
+        flow_fail "clock tree: $n items do not fit $parts parts of $cap"
+    }
+    set best {}
+    foreach axis {0 1} {
+        set sorted [lsort -integer -index $axis $items]
+        # Prefix and suffix bounding boxes
+        set prefix {}
+        lassign [lindex $sorted 0] x1 y1
+        set x2 $x1
+        set y2 $y1
+        foreach item $sorted {
+            lassign $item x y
+            if {$x < $x1} {set x1 $x}
+            if {$x > $x2} {set x2 $x}
+            if {$y < $y1} {set y1 $y}
+            if {$y > $y2} {set y2 $y}
+            lappend prefix [expr {($x2 - $x1) + ($y2 - $y1)}]
+        }
+        set suffix [lrepeat $n 0]
+        lassign [lindex $sorted end] x1 y1
+        set x2 $x1
+        set y2 $y1
+        for {set i [expr {$n - 1}]} {$i >= 0} {incr i -1} {
+            lassign [lindex $sorted $i] x y
+            if {$x < $x1} {set x1 $x}
+            if {$x > $x2} {set x2 $x}
+            if {$y < $y1} {set y1 $y}
+            if {$y > $y2} {set y2 $y}
+            lset suffix $i [expr {($x2 - $x1) + ($y2 - $y1)}]
+        }
+        for {set k $k_min} {$k <= $k_max} {incr k} {
+            set cost [expr {[lindex $prefix [expr {$k - 1}]] + [lindex $suffix $k]}]
+            set key [list $cost [expr {abs($k - $balanced)}]]
+            if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+                ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+                set best [list $key $axis $k]
+            }
+        }
+    }
+    lassign $best key axis k
+    set sorted [lsort -integer -index $axis $items]
     return [concat \
-        [tree_partition [lrange $sorted 0 [expr {$first - 1}]] $first_parts] \
-        [tree_partition [lrange $sorted $first end] [expr {$parts - $first_parts}]]]
+        [tree_partition [lrange $sorted 0 [expr {$k - 1}]] $first_parts $cap] \
+        [tree_partition [lrange $sorted $k end] $second_parts $cap]]
 }
 
 # A net never takes the name of a cell: in a SPEF, net:node and cell:pin
@@ -250,24 +306,36 @@ proc tree_leaf_buffers {clock_net master max_size max_span} {
 # Levels of parts, top first: each level is a list of parts, each part a list
 # of leaf items {x y iterm}
 proc tree_levels {leaves max_fanout} {
+    # Depth: the fewest levels whose fanout holds every leaf
+    set n [llength $leaves]
+    set depth 1
+    set capacity $max_fanout
+    while {$capacity < $n} {
+        incr depth
+        set capacity [expr {$capacity * $max_fanout}]
+    }
+    # Each part of a level is cut into as many parts as hold its members at
+    # 85% of the next level's capacity, at most max_fanout, none over that
+    # capacity; so every leaf has one node at each level.
     set levels [list [list $leaves]]
-    while 1 {
-        set parts [lindex $levels end]
-        set largest 0
-        foreach part $parts {
-            set largest [expr {max($largest, [llength $part])}]
-        }
-        if {$largest <= $max_fanout} break
-        set factor [expr {min($max_fanout, ($largest + $max_fanout - 1) / $max_fanout)}]
+    for {set level 1} {$level < $depth} {incr level} {
+        set cap [expr {int(pow($max_fanout, $depth - $level))}]
         set next {}
-        foreach part $parts {
-            foreach child [tree_partition $part $factor] {
+        foreach part [lindex $levels end] {
+            set count [llength $part]
+            set parts [expr {min($max_fanout, int(ceil($count / (0.85 * $cap))))}]
+            foreach child [tree_partition $part $parts $cap] {
                 if {[llength $child]} {
                     lappend next $child
                 }
             }
         }
         lappend levels $next
+    }
+    foreach part [lindex $levels end] {
+        if {[llength $part] > $max_fanout} {
+            flow_fail "clock tree: a lowest-level part holds [llength $part] members"
+        }
     }
     return $levels
 }

@@ -142,7 +142,7 @@ set pass_stage_margin      60.0
 # such a net outweighs its five clock pins, so the span shrinks with the
 # count.
 # Bottom buffers take at most 8 leaf drivers within tree_bottom_span; above
-# them the bottom buffers are split by count into up to 8 parts a level, and
+# them the bottom buffers are cut into compact parts, up to 8 a level, and
 # no link of a level runs further than tree_max_wire without repeaters, the
 # same number on every link of the level.
 set cts_sink_buffer        sg13g2_buf_4
