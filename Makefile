@@ -177,8 +177,13 @@ $(PINS_DB): $(ECO_DB) $(call stamp,pins)
 
 # Clock gates whose port registers arrive far before the register mean get
 # a buffer chain ahead of their clock pin
+# Where nothing moves, the stage copies the input database with its date;
+# touch dates the copy after the stamp, so that the next make does not
+# redo the stage (seen in run 018: make signoff after make views redid
+# portclk and every stage after it).
 $(PORTCLK_DB): $(PINS_DB) $(call stamp,portclk)
 	$(call run_openroad,portclk,$(PINS_DB))
+	touch $@
 
 $(FINAL_DB): $(PORTCLK_DB) $(call stamp,final)
 	$(call run_openroad,finish,$(PORTCLK_DB),final)
