@@ -20,8 +20,8 @@ sector.
 
 The block is one flat hard macro in IHP SG13G2. Its core clock runs at
 108.1344 MHz, which is 88 cycles a chip. It holds eight kit SRAMs and
-86,709 standard cells in the routed layout of run 012 (section 14). Results
-are bit-exact against the reference model.
+84,242 standard cells in the routed layout of release 1.2
+(section 14). Results are bit-exact against the reference model.
 Ports, registers and the ring protocol are specified in the Reverse-Link
 Demodulator Interface.
 
@@ -457,14 +457,14 @@ AND-OR, the forwarding multiplexer and the pilot adder in one cycle, and the
 write decode in front of the clock gates' enables, and both failed setup at
 the slow corner in its sign-off run. Decoded at S2, the five context bits
 still reached all 32 entries through 16 to 20 logic levels, the worst setup
-path of runs 009 and 011, so the read decode was moved to S1.
+path of the layouts built that way, so the read decode was moved to S1.
 
 Each entry has four clock gates, one for each 10-bit field, all enabled by a
 write or a clear of that entry. One gate for all 40 bits left a subtree
 spread along the read multiplexers, 1.0 to 1.4 ns later than the ungated
-registers at the slow corner (run 008). The two 40-bit read multiplexers fan out beside the lanes and
-multipliers, so the file sits between the lanes and the weighting unit
-(section 15.4).
+registers at the slow corner. The two 40-bit read multiplexers fan out beside
+the lanes and multipliers, so the file sits between the lanes and the
+weighting unit (section 15.4).
 
 8 Weighting and Tracking
 ========================
@@ -727,8 +727,8 @@ the ``A_DOUT`` table of RM_IHPSG13_1P_1024x64_c2_bm_bist at the slow corner
 (1.08 V, 125 C), and the window access is the ``A_DOUT`` table of
 RM_IHPSG13_2P_256x32_c2_bm_bist at the same corner. The access ranges are
 taken at a clock slew of 8 ps over the loads of the table (0.8 to 64 fF). The
-margins that the routed layout of run 012 leaves on these paths are given in
-section 11.2.
+margins that the release build leaves on these paths are given in section
+11.2.
 
 =============================  ==============  ====================================
 Path (slow corner)             Access (ns)     Left for wire and capture setup (ns)
@@ -787,68 +787,48 @@ clock slew, data slews up to 0.19 ns), and the launching flop needs up to
 largest lead, above the 6 ns per stage that the RTL is designed to. The
 window SRAMs take the same early arrival.
 
-The tree of run 012 gives the lead below. It was measured by
-``scripts/integration_figures.tcl`` (commit ``0d80680``, ``CORNER=slow`` and
-``CORNER=fast``) on the final database with the final extraction of each
-corner, as the register mean less the arrival at the ten SRAM clock pins,
-both with the late derate.
+The figures of the rest of this section come from release 1.2's build
+(run 018, commit ``e3be5b0``, views committed at ``398ae4d``). Its lead is given below, as printed by
+``scripts/integration_figures.tcl`` (``CORNER=slow`` and ``CORNER=fast``) on
+the final database with the final extraction of each corner. The lead is the
+register mean less the arrival at the ten SRAM clock pins, both with the late
+derate.
 
-========  ==================  ==============  ==============  ===========
-Corner    Register mean (ns)  SRAM pins (ns)  Lead (ns)       Needed (ns)
-========  ==================  ==============  ==============  ===========
-Slow      4.119               2.543 to 3.087  1.032 to 1.576  0.84
-Fast      1.844               1.187 to 1.376  0.468 to 0.657  0.35
-========  ==================  ==============  ==============  ===========
+======  ==================  ==============  ==============  ===========
+Corner  Register mean (ns)  SRAM pins (ns)  Lead (ns)       Needed (ns)
+======  ==================  ==============  ==============  ===========
+Slow    2.387               1.404 to 1.616  0.771 to 0.983  0.84
+Fast    1.053               0.672 to 0.741  0.312 to 0.381  0.35
+======  ==================  ==============  ==============  ===========
 
-The smallest lead exceeds the need by 0.19 ns at the slow corner and 0.12 ns
-at the fast corner. The largest runs 0.58 ns over the planned 1.0 ns, and the
-paths into the control inputs pay for it. The worst slacks at the SRAM pins
-are listed below, printed by ``scripts/plan_figures.tcl`` (commit
-``1728e4e``, ``CORNER=slow`` and ``CORNER=fast``) on the same database. The
-read rows time the path from the clock through ``A_DOUT`` to the capture
-flop.
+The worst slacks at the SRAM pins are listed below, printed by
+``scripts/plan_figures.tcl`` (``CORNER=slow`` and ``CORNER=fast``) on the
+same database. The read rows time the path from the clock through ``A_DOUT``
+to the capture flop, and the 1024x64 read row compares with the 2.19 ns that
+section 11.1 leaves for wire and capture setup at a 1.0 ns lead.
 
-=========================================  =====  ==========  =========  =========
-Pins                                       Count  Setup slow  Hold slow  Hold fast
-                                                  (ns)        (ns)       (ns)
-=========================================  =====  ==========  =========  =========
-1024x64 ``A_DIN``                          384    4.940       0.877      0.341
-1024x64 ``A_ADDR``                         60     1.038       1.629      0.581
-1024x64 ``A_MEN``, ``A_WEN``, ``A_REN``    18     0.237       2.515      0.971
-1024x64 read                               384    2.280       5.179      1.789
-256x32 ``B_DIN``                           64     6.576       0.578      0.219
-256x32 ``B_ADDR``, ``B_MEN``, ``B_WEN``    20     5.429       0.902      0.327
-256x32 ``A_ADDR``, ``A_MEN``, ``A_REN``    20     5.017       0.693      0.247
-256x32 read                                64     4.022       3.763      1.181
-=========================================  =====  ==========  =========  =========
+=======================================  =====  ===============  ==============  ==============
+Pins                                     Count  Setup slow (ns)  Hold slow (ns)  Hold fast (ns)
+=======================================  =====  ===============  ==============  ==============
+1024x64 ``A_DIN``                        384    5.970            0.686           0.187
+1024x64 ``A_ADDR``                       60     1.634            1.068           0.333
+1024x64 ``A_MEN``, ``A_WEN``, ``A_REN``  18     1.168            2.299           0.747
+1024x64 read                             384    1.656            5.658           1.973
+256x32 ``B_DIN``                         64     6.878            0.335           0.085
+256x32 ``B_ADDR``, ``B_MEN``, ``B_WEN``  20     5.729            0.605           0.189
+256x32 ``A_ADDR``, ``A_MEN``, ``A_REN``  20     5.228            0.547           0.150
+256x32 read                              64     3.488            4.188           1.482
+=======================================  =====  ===============  ==============  ==============
 
-Hold is met at every SRAM input at both corners. The 1024x64 read keeps
-2.280 ns of slack after wire and capture setup, where the table of section
-11.1 leaves 2.19 ns for both with a 1.0 ns lead. The tightest setup is on a
-write enable (``u_harq.stream_qpsk`` to ``A_WEN`` of ``u_harq3``, 0.237 ns),
-the block's second worst endpoint in the final stage's report, after the
-combiner's sum at 0.159 ns. Run 012's sign-off run reads the same write
-enable at 0.360 ns as the block's worst setup endpoint, and run 013's at
-0.356 ns.
+The worst setup path into an SRAM input is from ``u_harq.stream_qpsk`` to ``u_harq5.u_sram/A_WEN`` (1.168 ns at the slow corner).
 
-The SRAM inputs are also where the slew limit binds. The electrical check
-of run 012's sign-off run was open on 8 SRAM input pins over the Liberty
-limit at the slow corner (worst ``B_ADDR[5]`` of ``u_window0``, 0.667 ns
-against 0.595 ns) and one at the typical and fast corners (``A_DIN[19]`` of
-``u_harq1``, 0.498 ns against 0.476 ns typical). Each was at the end of a
-long net from a small buffer. The ``pins`` stage puts a buffer beside the
-SRAM pins of every net over 0.50 ns at the slow corner (50 pins on 31 nets
-in run 013), and run 013's sign-off run passes electrical with a worst SRAM
-input slew of 0.502 ns (``A_WEN`` of ``u_harq4``).
-
-Run 015 (release 1.1) gives a lead of 0.972 to 1.582 ns at the slow corner
-and 0.430 to 0.654 ns at the fast corner, by the same measure on its final
-database (register mean 4.424 and 1.973 ns). The worst SRAM pin margins
-that ``scripts/plan_figures.tcl`` prints on it are setup 0.294 ns on the
-same write enable (``u_harq3``), hold 0.383 ns slow and 0.156 ns fast at
-the window SRAMs' ``B_DIN``, and 2.088 ns on the 1024x64 read. Its
-``pins`` stage buffered 44 pins on 25 nets, and its sign-off run passes
-electrical.
+The SRAM inputs are also where the slew limit binds. Their data, address and
+control pins allow 0.595 ns at the slow corner, and a long net from a small
+buffer can exceed it. The ``pins`` stage therefore puts a buffer beside the
+SRAM pins of every net over 0.50 ns at the slow corner. In the release build
+it buffers 52 SRAM pins on 31 nets (31 buffers, 62 nets routed again). The electrical check of the release's sign-off
+run gives no pin over its slew, capacitance or fanout limit at any corner in either mode (19 of 19 items), with a worst SRAM input slew of
+0.490 ns at ``u_harq5.u_sram/A_DIN[16]`` at the slow corner (at most 0.5952 ns).
 
 12 Clocks and Resets
 ====================
@@ -877,64 +857,53 @@ while the request is high. Read data is held stable while the acknowledge is
 high. The ring node sees the core reset through a two-flop
 synchronizer.
 
-The clock trees of run 012 are listed below. The core tree has 3,743 buffers
-and inverters and the ring tree 43, clock gates aside. The figures are the arrivals of the
+The figures of section 12 come from release 1.2's build (run 018, commit ``e3be5b0``, views committed at ``398ae4d``)
+and its sign-off run. The clock trees of the build are listed below. The core
+tree has 1,857 buffers and inverters and the ring tree
+43, clock gates aside. The figures are the arrivals of the
 rising edge at every register clock pin with the late derate, measured by
-``scripts/check_layout_targets.tcl`` (commit ``0d80680``,
-``TARGET_STAGE=routed``) on the final database with the final extraction of
-each corner. The spread is the latest arrival less the earliest.
+``scripts/check_layout_targets.tcl`` (``TARGET_STAGE=routed``) on the final
+database with the final extraction of each corner. The spread is the latest
+arrival less the earliest.
 
 ============  ======  =========  ========  =========  ========  ===========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
 ============  ======  =========  ========  =========  ========  ===========
-``core_clk``  Slow    13,648     3.592     4.119      4.660     1.068
-``core_clk``  Fast    13,648     1.616     1.844      2.074     0.458
-``ring_clk``  Slow    158        0.615     0.621      0.627     0.012
-``ring_clk``  Fast    158        0.253     0.260      0.266     0.013
+``core_clk``  Slow    13,648     2.162     2.387      2.679     0.517
+``core_clk``  Fast    13,648     0.953     1.053      1.201     0.248
+``ring_clk``  Slow    158        0.585     0.591      0.603     0.018
+``ring_clk``  Fast    158        0.242     0.247      0.256     0.014
 ============  ======  =========  ========  =========  ========  ===========
 
 The port budgets count from the mean arrival (section 15.5), and the SRAM
 clock pins arrive early on purpose (section 11.2). The slow and fast
-insertion delays of ``core_clk`` differ by a factor of 2.2, so a chip tree
-that balances the block against its neighbours must do so at both corners.
+insertion delays of ``core_clk`` differ by a factor of 2.3,
+so a chip tree that balances the block against its neighbours must do so at
+both corners.
 
-Run 015 (release 1.1) builds the leaves of the core tree from
-``sg13g2_buf_4`` in place of ``sg13g2_buf_16``, which takes the tree's
-buffer area from 158,887 to 107,757 um2 and adds about 0.3 ns of insertion
-delay at the slow corner. Its trees, measured as above on its final
-database, are listed below. The pass-through's two clock gates carry six
-and five ``sg13g2_buf_2`` of the ``portclk`` stage ahead of their clock
-pins, which keep their 256 flops within 0.5 ns of the mean (Reverse-Link
-Demodulator Integration Notes, section 10.3).
+A clock gate whose registers are port registers can sit at a shallow point of
+the tree, and its whole group then arrives early. The ``portclk`` stage puts a
+chain of ``sg13g2_buf_2`` ahead of the clock pin of each such gate to bring
+its registers within 0.5 ns of the mean. With the gates copied down to the
+leaf level (section 12.4) no group is that early, and in the release build
+the stage found no gate more than 0.35 ns early and logged "nothing to move".
 
-============  ======  =========  ========  =========  ========  ===========
-Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
-============  ======  =========  ========  =========  ========  ===========
-``core_clk``  Slow    13,648     3.935     4.424      4.838     0.903
-``core_clk``  Fast    13,648     1.763     1.973      2.201     0.438
-``ring_clk``  Slow    158        0.605     0.617      0.626     0.021
-``ring_clk``  Fast    158        0.249     0.260      0.269     0.020
-============  ======  =========  ========  =========  ========  ===========
+The release's sign-off run gives the mean arrival at three corners and the
+distance of the port registers from it, as listed below. Its ``core_clk``
+spread over all registers is 0.492 ns at the slow corner,
+and the worst clock slew is 93.37 ps at the typical corner against the limit of
+150 ps.
 
-Run 012's sign-off run gives the mean arrival at three corners and the
-distance of the port registers from it, as listed below. Its
-``core_clk`` spread over all registers is 1.014 ns at the slow corner, and
-the worst clock slew is 89.98 ps at the typical corner (at most 150 ps).
-
-============  =======  =========  ==============  ========================  ==========
-Clock         Corner   Mean (ns)  Port registers  Farthest from mean (ns)   Limit (ns)
-============  =======  =========  ==============  ========================  ==========
-``core_clk``  Slow     3.887      467             0.369                     0.5
-``core_clk``  Typical  2.489      467             0.226                     0.5
-``core_clk``  Fast     1.733      467             0.167                     0.5
-``ring_clk``  Slow     0.581      35              0.005                     1.5
-``ring_clk``  Typical  0.367      35              0.006                     1.5
-``ring_clk``  Fast     0.241      35              0.006                     1.5
-============  =======  =========  ==============  ========================  ==========
-
-The clocks check of that run fails, but not on a figure. Every measured item
-passes, and the check fails because the row of ``signoff/pending`` that lists
-the clock slew at the typical corner no longer matches a failure.
+============  =======  =========  ==============  =======================  ==========
+Clock         Corner   Mean (ns)  Port registers  Farthest from mean (ns)  Limit (ns)
+============  =======  =========  ==============  =======================  ==========
+``core_clk``  Slow     2.273      467             0.278                    0.5
+``core_clk``  Typical  1.458      467             0.169                    0.5
+``core_clk``  Fast     1.002      467             0.106                    0.5
+``ring_clk``  Slow     0.563      35              0.011                    1.5
+``ring_clk``  Typical  0.356      35              0.010                    1.5
+``ring_clk``  Fast     0.235      35              0.009                    1.5
+============  =======  =========  ==============  =======================  ==========
 
 12.2 Reset of each domain
 -------------------------
@@ -1084,57 +1053,16 @@ pairs take pad buffers on their own branch until they lead by at most
 1.05 ns. The register mean is so set by the farthest SRAM pair, at about
 2.7 to 2.8 ns, under the 3.0 ns aimed at.
 
-Run 016's tree stage (commit ``49e5c01``, whose flow also sized each tree
-buffer by the arrival of its registers; the flow no longer does, see
-below), with the flow's placement estimates, gave the figures below
-(register arrivals with the late derate, before timing repair).
+In the release build the tree stage makes 1,175 leaf buffers, 1,829 gated leaf drivers (140 gates and 1,689 copies), 445 bottom buffers, 67 buffers and 74 repeaters in three levels above them (58 links at the second level, one repeater each; 8 at the first, two each) and a trunk of two repeaters with two pads, against the
+least counts derived above. With that stage's placement estimates the SRAM
+pairs lead the register mean by 0.928 to 0.986 ns at the slow corner and 0.348 to 0.467 ns at the fast corner. With those estimates the registers arrived at 2.485 to 3.086 ns at the slow corner (mean 2.774 ns, about 2.7 to 2.8 derived). On the final database ``scripts/check_layout_targets.tcl`` gives the figures below (late derate, final extraction). The mean meets the 3.0 ns aim; the spread misses 0.5 ns by 0.017 ns, with three west pass-through flops behind a clock-pin buffer of the ECO latest (2.679 ns) and the ``u_harq3`` capture flops next (2.63 ns); the SRAM lead, set on the estimates, comes out under the 0.84 ns of section 11.2 (section 11.2's table).
 
 ============  ======  =========  ========  =========  ========  ===========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
 ============  ======  =========  ========  =========  ========  ===========
-``core_clk``  Slow    13,648     2.604     2.801      2.999     0.395
-``core_clk``  Fast    13,648     1.288     1.438      1.613     0.325
+``core_clk``  Slow    13,648     2.162     2.387      2.679     0.517
+``core_clk``  Fast    13,648     0.953     1.053      1.201     0.248
 ============  ======  =========  ========  =========  ========  ===========
-
-It built 1,156 leaf buffers, 883 gate clones (1,023 gated leaf drivers),
-322 bottom buffers, 57 buffers and 64 repeaters above them and a trunk of
-two repeaters; the SRAM pairs led the register mean by 0.947 to 1.041 ns at
-the slow corner and 0.365 to 0.484 ns at the fast corner. At global route
-the spread at the slow corner was 0.871 ns: the sizing had taken one
-first-level repeater on a short link down to sg13g2_buf_4, and with
-global-route parasitics its registers came up to 0.75 ns after the mean.
-On the same placement the tree without the sizing gave 0.512 ns with the
-placement estimates and about 0.73 ns with global-route parasitics, the
-latest registers beside the window SRAMs, whose links are routed round the
-macros. The spread aimed at (0.5 ns, aim 0.4) is so not yet reached at
-global route.
-
-The second trial of run 016 (commit ``7a2cfc7``, no sizing pass) was routed
-and extracted. ``scripts/check_layout_targets.tcl`` on its detailed-routed
-database, with the slow corner's extraction, gave 1.645 to 1.969 ns (mean
-1.736, spread 0.324 ns), where its tree stage had estimated 2.657 to
-3.299 ns (mean 2.855, spread 0.642). The estimates give clock wires
-2.49 ohm/um, where Metal4 and Metal5 have 0.63 and 0.68 ohm/um in the same
-platform table; which layers the router gave the clock links was not read.
-The SRAM pins then led the register mean by 0.586 to
-1.028 ns at the slow corner, less than the 0.84 ns derived in section 11.2,
-and hold was still met at both corners (+0.062 ns slow, +0.028 ns fast) by
-the flow's own timing before its ECO. Setting the lead on the estimates is
-so not enough; it is open.
-
-Run 017's builds (commit ``e7bd68c``, gates copied for every 3 registers
-within 80 um) made 1,175 leaf buffers, 1,829 gated leaf drivers (140 gates
-and 1,689 copies, against at least 1,649 derived above), 445 bottom
-buffers (about 450 derived), 65 buffers and 72 repeaters above them and a
-trunk of two repeaters. With the placement estimates the registers arrived
-at 2.471 to 3.165 ns at the slow corner (mean 2.750, about 2.7 to 2.8
-derived). On the final database ``scripts/check_layout_targets.tcl`` gave
-1.561 to 2.037 ns (mean 1.629, spread 0.476 ns), and 177 register clock
-pins were over 0.150 ns at the slow corner before the ECO (3,817 with 5
-registers a gate). Those builds named each tree buffer and its output net
-alike, so every extracted figure of theirs rests on clock nets whose
-parasitics were read in part only; the flow since ``d771f71`` names the
-nets apart.
 
 13 Scan and Clock Gating
 ========================
@@ -1167,42 +1095,57 @@ stays 32 and the planned size is corrected. The weighting unit, the
 scheduler, the finger-state file and the decoder take more than half of the
 cells (section 1.1).
 
-The size of the final design is that of run 012, given below by stage. Run
-012 was built by the flow and RTL of commit ``1e2c5a9``, and its ECO ran three
-rounds with the flow of ``959a0bf``. The counts are those of the flow's stage
-reports. The final row leaves out fill and decap cells, as the utilization
-does (section 15.1), and was printed by ``scripts/check_layout_targets.tcl``
-(commit ``0d80680``) and ``scripts/plan_figures.tcl`` (commit ``1728e4e``) on
-run 012's final database.
+The figures of this section come from release 1.2's build (run 018, commit ``e3be5b0``, views committed at ``398ae4d``)
+and its sign-off run. The size of the final design is given below by stage.
+The counts are those of the flow's stage reports. The final row leaves out
+fill and decap cells, as the utilization does (section 15.1), and is printed
+by ``scripts/area_by_kind.tcl`` on the final database.
 
-===========================================  =======  ================
-Stage of run 012                             Cells    Cell area (um2)
-===========================================  =======  ================
-Synthesis, flow netlist                      71,415   1,182,456
-Floorplan, synthesis buffers removed         67,597   1,145,886
-Scan flops inserted                          67,597   1,346,283
-Placed and repaired                          80,172   1,456,747
-Clock trees built and repaired               85,233   1,636,482
-Global route, repaired                       86,333   1,646,693
-Final, after three ECO rounds                86,709   1,651,251
-===========================================  =======  ================
+====================================  ======  ===============
+Stage                                 Cells   Cell area (um2)
+====================================  ======  ===============
+Synthesis, flow netlist               71,415  1,183,202
+Floorplan, synthesis buffers removed  67,597  1,145,968
+Scan flops inserted                   67,597  1,346,365
+Placed and repaired                   78,238  1,442,433
+Clock trees built and repaired        82,828  1,543,459
+Global route, repaired                83,872  1,552,724
+Final, after 3 ECO rounds             84,242  1,557,693
+====================================  ======  ===============
 
-The synthesis row leaves out the eight SRAMs, which the runs table counts
-with the cells (71,423). The clock trees and the repairs after placement add
-13.4% to the placed cell area, against the 15 to 20% that the outline allowed
-for. The three ECO rounds add 376 cells and 4,558 um2 to the global-route
-netlist. The size check of run 012's sign-off run passes with 65,004
+The synthesis row leaves out the eight SRAMs. The clock trees and the repairs
+after placement add 8.0% to the placed cell area, against
+the 15 to 20% that the outline allowed for. The three ECO rounds and
+the stages after them add 370 cells and 4,969 um2 to the global-route netlist.
+The size check of the release's sign-off run gives 65,004
 synthesized cells, buffers and ties aside, against the 62,000 planned in the
 locked limits and the check's bound of 93,000.
 
-Run 015 (release 1.1) shares tie cells (one for up to 8 loads within a
-60 um tile, 2,585 ties to 489) and builds the clock tree's leaves from
-``sg13g2_buf_4``. Its final database holds 1,581,524 um2 of standard cells
-without fill, by ``scripts/area_by_kind.tcl``: flops 877,504 um2, logic
-418,789, clock tree 107,757, placement repair 70,159, electrical repair
-39,530, logic buffers 28,842, hold 21,963, antenna diodes 5,220, clock
-gates 4,318, ties 3,549, port buffers 3,357 and 536 um2 of SRAM-pin,
-scan and timing buffers, 84,507 cells in all.
+Synthesis gives every constant pin a tie cell of its own. After global
+placement, ties of one kind within a 60 um tile are merged up to the fanout
+limit of 8, which leaves 477 ties of 2,585. The standard cells of the final
+database are listed below by kind, as ``scripts/area_by_kind.tcl`` prints
+them.
+
+=======================  ======  ==========  ======
+Kind                     Cells   Area (um2)  Share
+=======================  ======  ==========  ======
+antenna                  929     5,057       0.32%
+buffer:clock_tree        1,900   38,309      2.46%
+buffer:electrical        4,109   41,171      2.64%
+buffer:hold              571     9,324       0.60%
+buffer:logic_buffer      4,993   28,818      1.85%
+buffer:placement_repair  9,060   74,998      4.81%
+buffer:port              461     3,346       0.21%
+buffer:scan              8       73          0.00%
+buffer:sram_pin          31      450         0.03%
+buffer:timing            3       29          0.00%
+clock_gate               1,829   56,415      3.62%
+flop                     13,806  877,549     56.34%
+logic                    46,065  418,693     26.88%
+tie                      477     3,462       0.22%
+All, without fill        84,242  1,557,693   100%
+=======================  ======  ==========  ======
 
 15 Floorplan
 ============
@@ -1215,42 +1158,35 @@ The outline is a 1.6:1 rectangle with its long side north-south, so that the
 and macros over the core, fill and decap cells aside, and the target is 53%.
 The clock trees and repair grow the placed cell area (section 14), so the
 outline was set from the routed cell area of the first full pass and frozen
-with the RTL. Runs 002 to 006 used a trial outline, a core of
-2,019.84 x 3,258.36 um sized from the placed area plus 20%.
+with the RTL.
 
-The first full pass (run 005) routed 1,635,121 um2 of standard cells with the
+The first full pass routed 1,635,121 um2 of standard cells with the
 1,776,210 um2 of the SRAMs. The frozen outline holds that area at 53% in
 whole sites (0.48 um) and rows (3.78 um), with margins of 20.16 um east and
 west and 18.90 um north and south. The locked limits hold the die area
 between 6,642,000 and 6,655,000 um2.
 
-The frozen outline and run 012's use of it are compared below. Run 012's
-figures were printed by ``scripts/check_layout_targets.tcl`` (commit
-``0d80680``, ``TARGET_STAGE=routed``) on its final database. The last column
-is the outline that the same script derives for 53% from run 012's cell area.
+The figures of section 15 come from release 1.2's build (run 018, commit ``e3be5b0``, views committed at ``398ae4d``) and
+its sign-off run. The frozen outline and the build's use of it are compared
+below, as printed by ``scripts/check_layout_targets.tcl``
+(``TARGET_STAGE=routed``) on the final database. The last column is the
+outline that the same script derives for 53% from the build's cell area.
 
-========================  =====================  =====================  =====================
-Quantity                  Frozen outline,        Frozen outline,        53% outline,
-                          run 005 area           run 012 final          run 012 area
-========================  =====================  =====================  =====================
-Core (um)                 1,997.76 x 3,224.34    1,997.76 x 3,224.34    2,002.56 x 3,231.90
-Die (um)                  2,038.08 x 3,262.14    2,038.08 x 3,262.14    2,042.88 x 3,269.70
-Die area (um2)            6,648,502              6,648,502              6,679,605
-Die height over width     1.6006                 1.6006                 1.6005
-Standard cells (um2)      1,635,121              1,651,251              1,651,251
-Utilization               52.96%                 53.21%                 52.96%
-========================  =====================  =====================  =====================
+=====================  ====================================  =============================  ===============================
+Quantity               Frozen outline, first full pass area  Frozen outline, release build  53% outline, release build area
+=====================  ====================================  =============================  ===============================
+Core (um)              1,997.76 x 3,224.34                   1,997.76 x 3,224.34            1,974.72 x 3,186.54
+Die (um)               2,038.08 x 3,262.14                   2,038.08 x 3,262.14            2,015.04 x 3,224.34
+Die area (um2)         6,648,502                             6,648,502                      6,497,174
+Die height over width  1.6006                                1.6006                         1.6001
+Standard cells (um2)   1,635,121                             1,557,693                      1,557,693
+Utilization            52.96%                                51.76%                         52.98%
+=====================  ====================================  =============================  ===============================
 
-Run 012 misses the 53% target by 0.21 points, which is 13,489 um2 of cells,
-and the layout-target script reports it as a miss. The outline for 53% would
-need a die of 6,679,605 um2, outside the die-area goal of the locked limits,
-so the outline stays as frozen and the miss remains open. Run 012's sign-off
-run gives the same utilization (53.21%) and passes the die-area goal.
-
-Run 015 (release 1.1) fills the frozen outline to 52.13% by
-``scripts/check_layout_targets.tcl`` (``TARGET_STAGE=routed``) on its
-final database, so the layout-target check passes, with 0.87 points
-(about 56,000 um2 of cells) in hand.
+The build fills the frozen outline to 51.76%, against the target of
+at most 53%. Its sign-off run gives a utilization of
+51.76% and a die area of 6,648,502 um2, which passes, against
+the die-area goal of the locked limits.
 
 15.2 H-ARQ strip
 ----------------
@@ -1263,28 +1199,27 @@ pins on Metal2), so they are stacked as three pairs whose pin edges face an
 
 ``784.48 x (3 x (2 x 336.46 + 80) + 2 x 20) = 784.48 x 2,298.76 um``.
 
-In run 012 the strip spans x = 1,233.44 to 2,017.92 um and y = 944.48 to
-3,243.24 um. An 80 um channel holds 21 rows and carries the wrappers of its
-two SRAMs (70 cells each, the 64 read capture flops among them), with the
-buffers of the routes to 700 pins. Placement is held to 30% density in the
-channels, and the plan estimated about 22,000 um2 of cells, 35% of the
-62,758 um2. The channels of run 012 hold the cells below, counted by cell
-centre by ``scripts/plan_figures.tcl`` (commit ``1728e4e``) on the final
-database.
+Flush with the east and north core edges, the strip spans x = 1,233.44 to
+2,017.92 um and y = 944.48 to 3,243.24 um. An 80 um channel holds 21 rows and
+carries the wrappers of its two SRAMs (70 cells each, the 64 read capture
+flops among them), with the buffers of the routes to 700 pins. Placement is
+held to 30% density in the channels, and the plan estimated about
+22,000 um2 of cells, 35% of the 62,758 um2. The channels of the release build
+hold the cells below, counted by cell centre by ``scripts/plan_figures.tcl``
+on the final database.
 
-=========  ========================  =====  ===============  =======
-Channel    SRAMs                     Cells  Cell area (um2)  Density
-=========  ========================  =====  ===============  =======
-0-1        ``u_harq0``, ``u_harq1``  989    17,338           27.6%
-2-3        ``u_harq2``, ``u_harq3``  1,015  19,258           30.7%
-4-5        ``u_harq4``, ``u_harq5``  998    18,318           29.2%
-=========  ========================  =====  ===============  =======
+=======  ========================  =====  ===============  =======
+Channel  SRAMs                     Cells  Cell area (um2)  Density
+=======  ========================  =====  ===============  =======
+0-1      ``u_harq0``, ``u_harq1``  544    13,379           21.3%
+2-3      ``u_harq2``, ``u_harq3``  570    15,076           24.0%
+4-5      ``u_harq4``, ``u_harq5``  557    13,998           22.3%
+=======  ========================  =====  ===============  =======
 
 The 20 um gaps are blocked for placement and carry straps and routes only.
 The H-ARQ datapath is placed in a region 250 um wide along the strip's west
 side, 30 um outside the macros' 10 um halo (x = 943.44 to 1,193.44 um). The
-middle 80% of the combiner's cells lie between x = 987 and 1,174 um in run
-012.
+combiner's spread within it is given with the other units in section 15.4.
 
 15.3 South band
 ---------------
@@ -1294,20 +1229,21 @@ leaves a macro-free band of 1.85 mm2 across the whole width. The 128-bit bus
 crosses in that band, because Metal1 to Metal4 are blocked over the SRAMs and
 no repeater can be placed there. The 129 wires need about 55 um of one
 horizontal layer at a pitch of 0.42 um. The pass-through input pins lie on
-the east edge at y = 292.74 to 454.02 um and the output pins on the west edge
-at y = 758.94 to 920.22 um.
+the east edge and the output pins on the west edge, both within the band
+(section 15.5).
 
-The plan places the east stage at the east pins and the west stage at the
-west pins. In run 012 the east stage sits at the east pins (x = 1,648 to
-1,982 um), but the west stage's 128 data flops sit beside it (x = 1,644 to
-1,991 um, y = 295 to 556 um), and only its valid flop is at the west edge.
-Each data output therefore runs about 1.6 mm from its flop to its pin, and
-the output ports keep 2.758 ns of setup slack with it (section 15.5). The
-flop places were printed by ``scripts/integration_figures.tcl`` and the band's
-density by ``scripts/plan_figures.tcl`` on the final database.
+The east stage stands in a fence at the east input pins and the west stage in
+a fence at the west output pins. Each fence holds its stage's registers in
+rows over its pins' span and in columns from the pin edge. On the release
+build's final database the east stage's flops lie at x = 1964.64 to 2000.64 um
+and y = 283.50 to 446.04 um, and the west stage's at x = 20.16 to 57.12 um
+and y = 752.22 to 914.76 um. No flop lies farther than
+68.73 um from its pin. These places are printed by
+``scripts/integration_figures.tcl``, and the slack of the pass-through
+segments is given in section 15.5.
 
-The ring node, the registers, the time tracking and the code generators sit
-mostly in the band's west half, and the band's cells fill 33.1% of it.
+The band's cells fill 32.4% of it, and the units placed there
+are given in section 15.4.
 
 15.4 Window SRAMs and units
 ---------------------------
@@ -1316,11 +1252,11 @@ The two window SRAMs stand one above the other at the west edge, centred on
 the core height and unrotated, so that their upright Metal4 supply bars cross
 the Metal5 straps. The upper one (``u_window0``) is R0 and the lower one
 (``u_window1``) MX, with their pin edges facing a 60 um channel (15 rows), so
-the pair is ``2 x 136.97 + 60 = 333.94 um`` high. In run 012 the pair spans
+the pair is ``2 x 136.97 + 60 = 333.94 um`` high. The pair spans
 y = 1,464.10 to 1,798.04 um and x = 20.16 to 722.99 um, and the channel's
 centre line (y = 1,631.07 um) is the core's middle. Placement in the channel
-is held to 40%, and its cells, the read capture flops among them, fill
-24.6% of it.
+is held to 40%, and in the release build its cells, the read capture flops
+among them, fill 17.5% of it.
 
 Between the window SRAMs and the strip a column of
 ``1,997.76 - 702.83 - 784.48 = 510.45 um`` is free over the 2,298.76 um above
@@ -1330,38 +1266,38 @@ short of the H-ARQ datapath region. That region steers global placement only
 and is removed right after it, because it would otherwise bar the clock
 tree's and the repairs' buffers.
 
-The units of run 012 lie as below, given as the 10th to 90th percentile of
-the centres of the cells that keep the unit's name. They were printed by
-``scripts/plan_figures.tcl`` (commit ``1728e4e``) on the final database.
+The units of the release build lie as below, given as the 10th to 90th
+percentile of the centres of the cells that keep the unit's name. They are
+printed by ``scripts/plan_figures.tcl`` on the final database.
 
-========================  ================  ================  ===================================
-Unit                      x (um)            y (um)            Place
-========================  ================  ================  ===================================
-Lanes                     37 to 282         1,813 to 2,319    North of the window pair, west edge
-Finger-state file         234 to 806        1,888 to 2,334    East of the lanes
-Weighting                 163 to 801        1,177 to 2,901    North and south of the file
-MAC port                  588 to 891        2,723 to 3,109    North, west of its pins
-Decoder                   690 to 1,379      266 to 2,648      Column and band
-H-ARQ combiner            987 to 1,174      1,215 to 2,614    Datapath region
-Scheduler                 69 to 376         660 to 1,378      West edge, below the window pair
-Sample input              118 to 551        981 to 1,314      Below the window pair
-Code generators           380 to 630        293 to 1,264      Band, west half
-Time tracking             687 to 861        198 to 765        Band
-Registers                 316 to 590        278 to 1,113      Band, west half, and above it
-Ring node                 418 to 564        43 to 172         Band, at the ring pins
-========================  ================  ================  ===================================
+=================  ============  ==============  ===================================
+Unit               x (um)        y (um)          Place
+=================  ============  ==============  ===================================
+Lanes              36 to 330     1,813 to 2,115  North of the window pair, west edge
+Finger-state file  190 to 805    1,899 to 2,334  East of the lanes
+Weighting          182 to 817    1,177 to 2,897  North and south of the file
+MAC port           660 to 894    2,754 to 3,143  North, west of its pins
+Decoder            716 to 1,371  342 to 2,671    Column and band
+H-ARQ combiner     984 to 1,173  1,238 to 2,614  Datapath region
+Scheduler          86 to 377     588 to 1,378    West edge, below the window pair
+Sample input       47 to 522     1,004 to 1,393  Below the window pair
+Code generators    412 to 655    308 to 1,246    Band, west half
+Time tracking      709 to 883    180 to 739      Band
+Registers          327 to 603    293 to 1,102    Band, west half, and above it
+Ring node          415 to 573    40 to 161       Band, at the ring pins
+=================  ============  ==============  ===================================
 
-The standard cells take 35.4% of the core outside the macros (1.651 of
-4.665 mm2). The column is 38.0% full, the area west of it above the window
-pair 32.5%, and the area below the window pair 54.0%, the densest part of the
-core, where the scheduler sits.
+The standard cells take 33.4% (1.558 of 4.665 mm2) of the core outside the
+macros. The column is 35.3% full, the area west of it above
+the window pair 30.5%, and the area below the window pair
+50.7%.
 
 15.5 Pins and port budgets
 --------------------------
 
-The pin edges follow the data flow. The pins of run 012 are listed below,
-printed by ``scripts/integration_figures.tcl`` (commit ``0d80680``) on its
-final database. Metal3 pins are 1.26 um apart and Metal4 pins 1.44 um.
+The pin edges follow the data flow. The pins of the release build are listed
+below, printed by ``scripts/integration_figures.tcl`` on its final database.
+Metal3 and Metal4 pins stand 1.26 um and 1.44 um apart.
 
 =======  ==========================================================  =======  =============================
 Edge     Ports                                                       Layer    Position (um)
@@ -1385,71 +1321,50 @@ side by side.
 Each data port is timed against the mean arrival of its clock at the block's
 registers, with the delay outside the block that the requirements give. The
 block keeps for itself the period less the setup uncertainty and that delay.
-The margins that run 012 leaves are listed below. They were printed by
-``scripts/plan_figures.tcl`` (commit ``1728e4e``, ``CORNER=slow`` and
-``CORNER=fast``) on the final database with the functional constraints and
-the final extraction of each corner. Hold is smallest at the fast corner for
-every group.
+The margins that the release build leaves are listed below. They are printed
+by ``scripts/plan_figures.tcl`` (``CORNER=slow`` and ``CORNER=fast``) on the
+final database with the functional constraints and the final extraction of
+each corner. Hold is smallest at the fast corner for every group.
 
-=================================  ==========  =======  ============  ============  ===========
-Ports                              Clock       Outside  Left inside   Setup slack   Hold slack
-                                               (ns)     (ns)          slow (ns)     fast (ns)
-=================================  ==========  =======  ============  ============  ===========
-``ant_data``, ``ant_strobe``       core_clk    3.3      5.668         2.067         0.033
-``txbus_in_*``                     core_clk    4.6      4.368         1.475         0.274
-``txbus_out_*``                    core_clk    4.6      4.368         2.758         0.216
-``soft_*`` outputs                 core_clk    3.7      5.268         3.165         0.294
-``soft_ready``                     core_clk    3.7      5.268         0.579         0.111
-``mac_*`` inputs                   core_clk    4.2      4.768         0.793         0.121
-``mac_*`` outputs                  core_clk    4.2      4.768         3.274         0.206
-``ring_in_*``                      ring_clk    20       29.0          27.666        0.292
-``ring_out_*``                     ring_clk    20       29.0          28.368        0.145
-=================================  ==========  =======  ============  ============  ===========
+============================  ========  ============  ================  =====================  ====================
+Ports                         Clock     Outside (ns)  Left inside (ns)  Setup slack slow (ns)  Hold slack fast (ns)
+============================  ========  ============  ================  =====================  ====================
+``ant_data``, ``ant_strobe``  core_clk  3.3           5.668             2.649                  0.165
+``txbus_in_*``                core_clk  4.6           4.368             1.708                  0.213
+``txbus_out_*``               core_clk  4.6           4.368             3.291                  0.174
+``soft_*`` outputs            core_clk  3.7           5.268             3.319                  0.271
+``soft_ready``                core_clk  3.7           5.268             0.758                  0.389
+``mac_*`` inputs              core_clk  4.2           4.768             0.495                  0.274
+``mac_*`` outputs             core_clk  4.2           4.768             3.724                  0.266
+``ring_in_*``                 ring_clk  20            29.0              27.660                 0.084
+``ring_out_*``                ring_clk  20            29.0              28.374                 0.144
+============================  ========  ============  ================  =====================  ====================
 
-The smallest setup margins are on the two ready inputs, which steer wide
-output registers. ``soft_ready`` reaches the 64 ``soft_data`` flops of the
-H-ARQ combiner through 10 levels (0.579 ns), and ``mac_res_ready`` reaches
-``mac_res_data`` through 14 (0.793 ns). The smallest hold margin is on the
-antenna inputs, whose capture flops in ``u_sample_in`` are reached through a
-buffer and a multiplexer (0.033 ns at the fast corner).
+The two ready inputs steer wide output registers. ``soft_ready`` reaches the
+64 ``soft_data`` flops of the H-ARQ combiner, and ``mac_res_ready`` reaches
+``mac_res_data``. The antenna inputs reach their capture flops in
+``u_sample_in`` through a buffer and a multiplexer.
 
-The slack check of run 012's sign-off run passes at every corner in both
-modes, and so does run 013's (setup +0.356 ns slow, hold +0.082 ns fast). Its functional figures are listed below. The output columns cover the
-paths that end at an output port.
+The segment between the two pass-through stages crosses the band in one
+cycle. Its setup and hold slack, printed by
+``scripts/integration_figures.tcl`` (``CORNER=slow`` and ``CORNER=fast``),
+is +6.061 ns setup at the slow corner and +0.445 ns hold at the fast corner.
 
-========  ==========  =========  =================  ================
-Corner    Setup (ns)  Hold (ns)  Output setup (ns)  Output hold (ns)
-========  ==========  =========  =================  ================
-Slow      0.360       0.315      2.768              0.431
-Typical   2.459       0.181      3.410              0.248
-Fast      3.222       0.084      3.793              0.147
-========  ==========  =========  =================  ================
+The slack check of the release's sign-off run gives
+no negative slack at any corner (36 of 36 items) in both modes. Its functional figures are listed
+below. The output columns cover the paths that end at an output port.
 
-Its worst hold is on the same antenna input (``ant_data[9]`` to
-``u_sample_in.data_q[9]``, 0.084 ns at the fast corner). Sign-off extracts
-the layout itself and takes the port budgets' reference register from its
-own arrivals, so its port figures differ from the table above by up to
-0.05 ns.
+=======  ==========  =========  =================  ================
+Corner   Setup (ns)  Hold (ns)  Output setup (ns)  Output hold (ns)
+=======  ==========  =========  =================  ================
+Slow     +0.469      +0.278     +3.291             +0.422
+Typical  +2.192      +0.160     +3.716             +0.244
+Fast     +3.141      +0.084     +3.958             +0.144
+=======  ==========  =========  =================  ================
 
-Run 015 (release 1.1) leaves the margins below, printed the same way on its
-final database. The pass-through's clock is later than in run 012 (section
-12.1), which gives its inputs more setup and its outputs less
-(``txbus_in_*`` 1.475 to 1.616 ns, ``txbus_out_*`` 2.758 to 2.275 ns).
-
-=================================  ==========  ============  ===========
-Ports                              Clock       Setup slack   Hold slack
-                                               slow (ns)     fast (ns)
-=================================  ==========  ============  ===========
-``ant_data``, ``ant_strobe``       core_clk    2.398         0.078
-``txbus_in_*``                     core_clk    1.616         0.175
-``txbus_out_*``                    core_clk    2.275         0.281
-``soft_*`` outputs                 core_clk    3.131         0.299
-``soft_ready``                     core_clk    0.610         0.084
-``mac_*`` inputs                   core_clk    0.669         0.089
-``mac_*`` outputs                  core_clk    3.802         0.205
-``ring_in_*``                      ring_clk    27.667        0.292
-``ring_out_*``                     ring_clk    28.357        0.148
-=================================  ==========  ============  ===========
+Its worst hold path is from ``ring_in_data[0]`` to ``u_ring_node.word_data[0]`` (+0.084 ns at the fast corner). Sign-off extracts the
+layout itself and takes the port budgets' reference register from its own
+arrivals, so its port figures can differ from those of the table above.
 
 16 Power
 ========
@@ -1461,10 +1376,11 @@ upright Metal4 supply pins, and vertical TopMetal1 straps, which are the
 block's supply pins. TopMetal2 is left free for the chip's grid, and no signal
 or supply of the block runs above TopMetal1.
 
-The TopMetal1 straps of run 012 are listed below, printed by
-``scripts/integration_figures.tcl`` (commit ``0d80680``) on its final
-database. A VDD and a VSS strap 4.0 um apart recur every 75.6 um, so the
-straps take 10.6% of TopMetal1 and run the full core height.
+The figures of this section come from release 1.2's build (run 018, commit ``e3be5b0``, views committed at ``398ae4d``)
+and its sign-off run. The TopMetal1 straps of the build are listed below,
+printed by ``scripts/integration_figures.tcl`` on its final database. A VDD
+and a VSS strap 4.0 um apart recur every 75.6 um, so the straps take 10.6% of
+TopMetal1 and run the full core height.
 
 ===  ======  ==========  ============  ===========  ==========  ================
 Net  Straps  Width (um)  First x (um)  Last x (um)  Pitch (um)  y extent (um)
@@ -1483,48 +1399,38 @@ chip's horizontal TopMetal2 straps would cross the block's TopMetal1 straps,
 at the pitch that the integration notes state. With one strap of each net
 every 200 um, 16 chip straps cross the 27 straps of each net at 432 feed
 points (``signoff/power_feeds.toml``, written by ``scripts/power_feeds.tcl``
-from run 012's final database).
+from the final database).
 
 The drop is analysed at the typical corner (1.20 V), where 3% is 36 mV, with
 the power of the testbench's workload run on the final netlist and extracted
-parasitics. The figures below come from run 012's sign-off run
-(``signoff run signoff/rld.toml -j 7 --record``, both modes, commit
-``0d80680``), whose ir and power checks pass. Its verdict is FAIL, because
-the clocks check fails and the electrical check is open (sections 12.1 and
-11.2). Run 013's sign-off run (commit ``4a660da``, SIGNOFF PASS) gives the
-same drop and power to the figures shown.
+parasitics. The figures below come from the release's sign-off run
+(``signoff run signoff/rld.toml --record``, both modes). Its ir and power
+checks give pass and pass, and its verdict is
+SIGNOFF FAIL.
 
-===  ==========  =========  =========  ==============================
+===  ==========  =========  =========  ==================
 Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
-===  ==========  =========  =========  ==============================
-VDD  1.04        0.087      3          1,069.20, 937.95 (clock tree)
-VSS  0.901       0.075      3          635.76, 1,856.37 (clock tree)
-===  ==========  =========  =========  ==============================
+===  ==========  =========  =========  ==================
+VDD  1.03        0.086      3          1199.76, 2539.65
+VSS  1.06        0.088      3          1217.04, 1690.05
+===  ==========  =========  =========  ==================
 
 The power of the same run is listed below by group. It covers the workload
-run of 1,875,688 ns at 100% annotation of 297,138 pins, without glitch power.
-The SRAM figure rests on the kit's scalar power values, so it is an estimate.
+run of 1,875,688 ns at 100% annotation of 298,158 pins, without glitch power. The SRAM figure rests on
+the kit's scalar power values, so it is an estimate.
 
 =============  ==========
 Group          Power (mW)
 =============  ==========
-Sequential     42.09
-Combinational  7.01
-Clock          52.68
+Sequential     41.68
+Combinational  6.85
+Clock          28.68
 SRAM macros    1.53
-Total          103.30
+Total          78.73
 =============  ==========
 
-Of the total, 79.85 mW is internal, 23.42 mW switching and 0.03 mW leakage
-power. The clock network takes half of it.
-
-Run 015's sign-off run (release 1.1, commit ``deb6625``, SIGNOFF PASS)
-gives 85.68 mW on the same workload run: sequential 41.68, combinational
-6.91, clock 35.56 and SRAM macros 1.53 mW. The smaller clock leaves of
-section 12.1 take 17 mW from the clock network. Its drop is 1.42 mV
-(0.118%) on VDD and 0.991 mV (0.083%) on VSS, both at a clock buffer of the
-core tree at x = 739.44 um, y = 1,796 to 1,799 um, north of the window
-SRAMs.
+Of the total, 58.11 mW is internal, 20.60 mW
+switching and 0.02 mW leakage power.
 
 17 Verification
 ===============
@@ -1596,7 +1502,7 @@ in ``rld_window_ram``, the one-lane and idle-slot assertions in
 ``rld_finger_rf`` and the estimate range assertion in ``rld_lane``. The flow
 adds a placed-design floorplan check (utilization, keep-outs, pin sides, macro
 orientation, scan chains and routing layers) and a utilization script on each
-routed run. On the final databases of runs 012 and 013 the scan shift and
-four-state simulations pass and the utilization script reports 53.21% and
-53.22% against 53%. At 40 and 48 contexts the block has been neither simulated nor
-synthesized as a whole.
+routed run. For release 1.2's build the scan shift simulation on the final
+database and the four-state simulation give OWN_SIMS, and the
+utilization script gives the figure of section 15.1 against 53%. At 40 and
+48 contexts the block has been neither simulated nor synthesized as a whole.

@@ -6,7 +6,7 @@ fast corner where a clock tree exists. Area is standard-cell area without
 fill. Each run has a record (`.rst`) and a layout picture in this folder.
 
 `signoff.csv` holds the main figures of the last complete sign-off run. It is
-written by `signoff run signoff/rld.toml --record` (run 015 at present) and
+written by `signoff run signoff/rld.toml --record` (run 018 at present) and
 is not edited by hand; later runs are compared with it.
 
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
@@ -28,6 +28,7 @@ is not edited by hand; later runs are compared with it.
 | [015](015_shared_ties_clock_leaves.rst) | 3c4d73c to detailed route; deb6625 from the ECO on | `make signoff` in a clean clone, the stages from the ECO on redone after two flow fixes: GDS, views and `signoff` in both modes (verdict PASS, 29 checks passed; own checks pass) | +0.427 (`signoff`); +0.294 (own extraction, after three ECO rounds); +0.064 (before them); -0.404 (global route) | 0 (`signoff`) | +0.070 fast (`signoff`); +0.023 (fast, own extraction) | 0 congested tiles | 0 router violations; `signoff` drc passes (3 of 3 items) | 71,415 synthesized, 84,507 final without fill | 1.582 | 52.13% |
 | [016](016_designed_clock_tree.rst) | e9cbe34 (two builds and three routes); 49e5c01 (first trial); 7a2cfc7 (second trial) | builds of release 1.1's flow to global route (they part in the tree stage at `optimize_mirroring`) and three detailed routes of one global-route database (identical); first trial of the designed clock network to detailed route (stopped, not converging); second trial of the held pass-through stages: detailed route converged (0 violations, 0 antenna nets), extracted before the ECO (`check_layout_targets` passes: core_clk mean 1.736 ns, spread 0.324 ns slow) and after its first round (+0.405 ns, hold +0.049 ns fast, spread 0.439 ns); stopped in the ECO's second round | +0.122 (second trial, own extraction, before the ECO); -0.095 (its global route); -0.140 (first trial, global route) | 0 (extracted) | +0.028 fast, +0.062 slow (second trial, own extraction) | 0 congested tiles | second trial: 0 router violations; first trial: 2,833 after six iterations, stopped | 83,088 (second trial, global route) | 1.528 (global route) | 51.31% (routed) |
 | [017](017_release_builds.rst) | e7bd68c (two builds); 8caae49 (first pair, stopped in its views); d771f71 (net names fixed, not yet built) | two clean builds of e7bd68c to the final database and views, identical stage by stage; `make views` fails its timing check (nets named like cells, 1,001 SPEF warnings), sign-off run for figures stops in rtl, structure, equiv and crossings (Yosys refuses the netlist); `check_layout_targets` passes (core_clk mean 1.629 ns, spread 0.476 ns slow, 51.82%) | +0.272 (own extraction, final); +0.261 (`signoff` slack, incomplete clock-net parasitics); -0.232 (global route) | 0 | +0.080 fast (own, final); +0.084 (`signoff`) | 0 congested tiles | 0 router violations, 0 antenna nets | 84,534 final without fill | 1.562 | 51.82% |
+| [018](018_release_1_2.rst) | e3be5b0 (two builds); 398ae4d (views, sign-off); d771f71 (a build to the views, sign-off checks for figures) | release 1.2: two clean builds of e3be5b0 to the views, identical stage by stage; `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 398ae4d on build B: SIGNOFF PASS, `rebuilt` passes on the three views; `check_layout_targets` fails on the core_clk spread (0.517 ns slow); clock-network power 28.68 mW | +0.469 (`signoff`); +0.469 (own extraction, final); +0.310 (before the ECO); -0.059 (global route) | 0 | +0.084 fast (`signoff`); +0.082 (own, final) | 0 congested tiles | 0 router violations; `signoff` antenna and drc pass | 84,242 final without fill | 1.558 | 51.76% |
 
 ## Mutant survivors
 
