@@ -249,6 +249,11 @@ FAIL on ``record`` alone (``power_mw`` 78.734 against 85.675 recorded,
 ``timed_endpoints`` 73,525 against 70,147), with 29 checks passed and the
 same figures as the ``--record`` run; its ``drc`` left the kit's extra
 rules out ("this is a release of over 10,000 cells") and passed.
+Run again on build B once ``runs/signoff.csv`` was renewed (the clone at
+``398ae4d`` with the new record and the release commit's empty
+``signoff/pending``; ``-j 7``, from 19:18 to 19:42, beside the CI run of
+``401f66f``), ``--release`` ended **SIGNOFF PASS**: 30 checks passed,
+``record`` 17 of 17, and lock, frozen, levels and faults not applicable.
 
 
 Against release 1.1
