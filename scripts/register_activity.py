@@ -719,6 +719,7 @@ def row_figures(rows, domains, counts, cycles, basis):
         row["gated"] = "yes" if gated == len(flops) else ("part" if gated else "no")
         weighted_load = weighted_open = open_flops = 0.0
         row["hold_uw"] = row["saving_uw"] = 0.0
+        row["copies"] = 0
         for domain in row["domains"]:
             count = len(domain["flops"])
             load = counts["domain_loads"][domain["index"]] / cycles
@@ -728,6 +729,7 @@ def row_figures(rows, domains, counts, cycles, basis):
                 clocked = counts["gate_open"][domain["index"]] / cycles
                 weighted_open += clocked * count
                 open_flops += count
+                row["copies"] += math.ceil(count / GATE_FLOPS)
             pins = count * basis["pin_uw"]
             leaf = sum(flop["leaf_uw"] for flop in domain["flops"])
             bottom = sum(flop["bottom_uw"] for flop in domain["flops"])
@@ -834,10 +836,14 @@ def write_table(path, context, rows, ring_units, basis, estimated):
     table.append(["All core_clk groups", str(int(totals["flops"])), "", "", "", "", "", "", "",
                   "", f"{totals['hold']:.1f}", f"{totals['planned']:.1f}", "", ""])
     lines += align(table)
+    built = sum(len([domain for domain in row["domains"] if domain["gate"]]) for row in rows)
+    copies = sum(row["copies"] for row in rows)
     lines += [
         "",
         f"Saving of the planned gates {totals['planned']:.1f} uW{mark}; with one gate on every ungated "
         f"group that no gate is planned for, {totals['bound']:.1f} uW{mark}.",
+        f"Built clock gates: {built}, which the clock tree copies into about {copies} copies of at most "
+        f"{GATE_FLOPS} flops, whose clock pins take {copies * basis['gate_uw']:.1f} uW{mark} in every cycle.",
         "",
         "The ring_clk flops stand apart from the groups, with shares of ring_clk cycles:",
         "",
