@@ -103,7 +103,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
-	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test FORCE
+	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test activity FORCE
 
 all: gds
 
@@ -312,6 +312,26 @@ signoff: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST) views
 	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rld || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Register activity
+# ----------------------------------------------------------------------------
+# The workload run's register loads by group, with clock power from the
+# Liberty alone. ACTIVITY_POWER names the instance table of a sign-off power
+# check, whose final database (ACTIVITY_DB) then gives each register's leaf
+# and bottom clock drivers.
+ACTIVITY_DIR   ?= build/activity
+ACTIVITY_POWER ?=
+ACTIVITY_DB    ?= $(FINAL_DB)
+
+activity:
+	mkdir -p $(ACTIVITY_DIR)
+	$(if $(ACTIVITY_POWER),INPUT_DB=$(ACTIVITY_DB) CLOCK_LOADS=$(ACTIVITY_DIR)/clock_loads.tsv \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_loads.tcl > $(ACTIVITY_DIR)/clock_loads.log 2>&1 \
+	    || { tail -5 $(ACTIVITY_DIR)/clock_loads.log; exit 1; })
+	python3 scripts/register_activity.py --groups scripts/register_groups.tsv --work $(ACTIVITY_DIR) \
+	    --threads $(THREADS) $(if $(ACTIVITY_POWER),--instances $(ACTIVITY_POWER) \
+	    --clock-loads $(ACTIVITY_DIR)/clock_loads.tsv)
 
 # ----------------------------------------------------------------------------
 # Finger-state file checks

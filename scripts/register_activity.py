@@ -286,7 +286,8 @@ def enable_expression(text, wires):
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-GROUP_COLUMNS = ["group", "unit", "registers", "gates", "load condition", "enable signal"]
+GROUP_COLUMNS = ["group", "family", "unit", "registers", "gates", "load condition", "enable signal"]
+SAVING_BAR_UW = 500.0
 SPLIT = re.compile(r"^(one|none|scope|slices \d+|bits \d+)$")
 PATTERN = re.compile(r"^([^:\s]+)(?::(\d+)-(\d+)/(\d+))?$")
 
@@ -305,9 +306,9 @@ def read_groups(path):
             continue
         if len(fields) != len(GROUP_COLUMNS):
             raise ActivityError(f"{path}:{number}: {len(fields)} fields, expected {len(GROUP_COLUMNS)}")
-        group, unit, registers, split, condition, signal = fields
-        if not group or not unit or not registers.split():
-            raise ActivityError(f"{path}:{number}: group, unit and registers must not be empty")
+        group, family, unit, registers, split, condition, signal = fields
+        if not group or not family or not unit or not registers.split():
+            raise ActivityError(f"{path}:{number}: group, family, unit and registers must not be empty")
         if not SPLIT.match(split):
             raise ActivityError(f"{path}:{number}: gates {split!r} is not one, none, scope, slices N or bits N")
         patterns = []
@@ -317,7 +318,7 @@ def read_groups(path):
                 raise ActivityError(f"{path}:{number}: register pattern {text!r} not understood")
             glob, low, high, period = match.groups()
             patterns.append((text, glob, None if low is None else (int(low), int(high), int(period))))
-        rows.append({"group": group, "unit": unit, "patterns": patterns, "split": split,
+        rows.append({"group": group, "family": family, "unit": unit, "patterns": patterns, "split": split,
                      "condition": condition, "signal": "" if signal == "-" else signal})
     if not rows:
         raise ActivityError(f"{path} holds no group")
@@ -334,7 +335,7 @@ def default_groups(flops):
     for flop in flops:
         if flop["domain"] == "core":
             register = re.sub(r"\[\d+\]", "[*]", flop["word"])
-            rows.setdefault(register, {"group": register, "unit": flop["unit"],
+            rows.setdefault(register, {"group": register, "family": register, "unit": flop["unit"],
                                        "patterns": [(register, register, None)], "split": "one",
                                        "condition": "-", "signal": ""})
     return list(rows.values())
@@ -853,8 +854,43 @@ def write_table(path, context, rows, ring_units, basis, estimated):
         ring_table.append([unit, str(count), share(loads / cycles if cycles else None),
                            share(bits / (count * cycles) if cycles else None)])
     lines += align(ring_table)
+    lines += ["", f"Register groups, each the rows of one family, with the decision at a saving of "
+              f"{SAVING_BAR_UW / 1000:.1f} mW{mark}:", ""]
+    families, selected = family_table(rows, mark)
+    lines += align(families)
+    lines += ["", f"Saving of the families to gate {selected:.1f} uW{mark}."]
     Path(path).write_text("\n".join(line.rstrip() for line in lines) + "\n")
     return totals
+
+
+def family_table(rows, mark):
+    """Flops, hold power and saving of each family, and whether it is gated."""
+    families = {}
+    for row in rows:
+        families.setdefault((row["unit"], row["family"]), []).append(row)
+    table = [["Unit", "Family", "Flops", "Load %", f"Hold uW{mark}", f"Saving uW{mark}", "Decision"]]
+    selected = 0.0
+    for (unit, family), members in families.items():
+        flops = sum(len(row["flops"]) for row in members)
+        loads = sum(row["domain_share"] * len(row["flops"]) for row in members) / flops
+        hold = sum(row["hold_uw"] for row in members)
+        gated = {row["gated"] for row in members}
+        if gated == {"yes"}:
+            saving, decision = "-", "gated"
+        else:
+            value = sum(row["saving_uw"] for row in members if row["gated"] != "yes" and row["split"] != "none")
+            saving = f"{value:.1f}" if any(row["split"] != "none" for row in members) else "-"
+            if gated != {"no"}:
+                decision = "partly gated"
+            elif all(row["split"] == "none" for row in members):
+                decision = "no load condition"
+            elif value >= SAVING_BAR_UW:
+                decision = "gate"
+                selected += value
+            else:
+                decision = "under the bar"
+        table.append([unit, family, str(flops), share(loads), f"{hold:.1f}", saving, decision])
+    return table, selected
 
 
 def write_words(path, words, counts, cycles):
