@@ -1067,6 +1067,9 @@ Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
 13 Scan and Clock Gating
 ========================
 
+13.1 Scan
+---------
+
 All flops become scan flops in the layout flow, and the RTL ties
 ``scan_out`` low. There are eight chains. Chains 0 to 6 hold ``core_clk``
 flops and chain 7 holds ``ring_clk`` flops, with ``scan_in[k]`` and
@@ -1075,9 +1078,132 @@ a synchronizer. ``scan_en`` and ``scan_in`` are not read by the RTL and only
 connect to the scan flops. ``test_mode`` bypasses both reset synchronizers and
 enables the test input of all clock gates, so all flops shift.
 
-The clock gates are ``rld_clock_gate`` wrappers of sg13g2_slgcp_1. They serve
-each finger-state context, the decoder bins of each user, the two pass-through
-stages and the H-ARQ capture flops.
+13.2 Clock gates
+----------------
+
+The clock gates are ``rld_clock_gate`` wrappers of sg13g2_slgcp_1. A gate
+serves a group of registers that load under one condition, and its enable is
+that condition as the register had it before it was gated, so a gated
+register loads in exactly the cycles in which the ungated one would have
+loaded. The register itself then loads on every edge of its gated clock and
+needs no hold multiplexer. Every enable added with release 1.3 is also
+asserted while the unit's reset is active. A simulation that starts in reset
+sees no falling edge of the reset, and the clear of a register behind a
+closed gate would then wait for a clock edge. The one exception is
+``core_rdata``, which has no reset (section 12.2).
+
+Next to each gate the RTL asserts, on the ungated clock and out of reset,
+that the register's next value under the old load condition equals its
+present value or the enable is high (``*_gate_open``). ``make gate-test``
+runs the testbench's twelve runs with the assertions active. With the
+enable of one tracking accumulator ANDed with a data bit, nine of the twelve
+runs failed on ``accumulator_gate_open``.
+
+The gated groups are listed below. Gates marked 1.2 were in release 1.2, the
+others are the groups that section 13.3 selects.
+
+===========  ========================================  =====  =====  =========================================  =======
+Unit         Registers                                 Flops  Gates  Enable                                     Release
+===========  ========================================  =====  =====  =========================================  =======
+finger_rf    Context fields                            1,280  128    Write hit or start of the user             1.2
+decoder      Bins of each user                         3,008  4      Bin shift of the user                      1.2
+passthru     East and west data stages                 256    2      Valid of the stage before                  1.2
+harq0 to 5   SRAM read capture                         384    6      Read pending                               1.2
+regs         Access, ACK threshold, tracking, read     201    5      Link state, register address               1.3
+regs         User registers, 13 a user                 1,124  52     User write to the register                 1.3
+code_gen     Code state of each user                   348    4      User start or chip step                    1.3
+scheduler    Context position and slip                 640    32     Position write or slip of the context      1.3
+scheduler    Pass statistics of each user              324    12     Pass stage                                 1.3
+mac_port     Queue entries                             640    20     Write to the entry                         1.3
+tracking     Accumulators                              736    32     Update of the context or user start        1.3
+weighting    S8, S9 and chip result stages             363    3      Valid of the stage before                  1.3
+weighting    Sums of each user                         408    4      Update or user start                       1.3
+harq         Region arm and state                      144    2      Arm, arm taken or combine finish           1.3
+harq         Slot and word of each user                316    8      Symbol load, stop, slot begin or word      1.3
+harq         Output FIFO entries and soft symbol       325    5      FIFO push to the entry, FIFO pop           1.3
+decoder      ACK sums and held symbols of each user    172    8      ACK close or hold of the user              1.3
+===========  ========================================  =====  =====  =========================================  =======
+
+In the synthesized netlist, 327 gates serve 10,669 of the 13,806 flops. The 2,979 ``core_clk``
+flops left on the ungated clock are the decoder's Hadamard delay lines
+(804), the lane and weighting data paths, the tracking and finger-state read
+stages, valids, counters, pointers, synchronizers and the groups whose
+saving section 13.3 puts under 0.5 mW. The 158 ``ring_clk`` flops of the
+ring node are not gated.
+
+13.3 Register activity
+----------------------
+
+The groups to gate were chosen from the register activity of the workload
+run, measured on release 1.2 (commit ``44cb7b1``) before any gate was added.
+``make activity`` (``scripts/register_activity.py`` with the groups of
+``scripts/register_groups.tsv``) runs the testbench's workload run with a
+monitor beside the core and counts, at each of the 202,776 ``core_clk``
+edges after reset, the registers whose value changes. Each flop of the
+synthesized netlist is placed in exactly one group, and a group is one or
+more registers of a unit that load under one kind of condition. The clock
+power comes from the sign-off power check of release 1.2 at the typical
+corner on the same workload (``power/instances.tsv`` of the check, 78.73 mW
+in all): each flop's clock pin takes 3.35 uW (Liberty, 0.1 ns clock slew),
+and its leaf and bottom clock drivers are shared among the flops that each
+drives (``scripts/clock_loads.tcl`` on release 1.2's final database).
+
+The saving of a gate is the clock power of the cycles in which its registers
+hold, less the gate's own copies in the clock tree:
+
+``saving = (1 - load) x (3.35 uW + leaf share) x flops - 2.35 uW x ceil(flops / 3)``
+
+where ``load`` is the share of cycles in which the gate's registers change,
+and a gate copy (sg13g2_slgcp_1, whose clock pin takes 2.35 uW) serves at
+most three registers (section 12.4). A group is gated when its saving is at
+least 0.5 mW and the RTL already gives the condition under which it loads
+(an enable with a hold multiplexer). The groups over the bar and those under
+it are listed below, as the script printed them.
+
+=========  ================  =====  ========  =========  ===========  =============
+Unit       Registers         Flops  Load (%)  Hold (uW)  Saving (uW)  Decision
+=========  ================  =====  ========  =========  ===========  =============
+regs       global registers  201    0.02      998.9      768.4        gate
+regs       user registers    1124   0.00      5604.2     4293.0       gate
+scheduler  sample loads      80     0.45      397.9      300.0        under the bar
+scheduler  context state     640    1.07      3160.5     2414.6       gate
+scheduler  pass statistics   324    5.09      1537.1     1170.6       gate
+mac_port   queue entries     640    0.00      3155.7     2438.1       gate
+mac_port   port registers    43     0.01      209.6      161.4        under the bar
+tracking   accumulators      736    0.94      3647.5     2785.5       gate
+weighting  result stages     363    5.90      1707.0     1298.2       gate
+weighting  user sums         408    1.06      2019.5     1550.4       gate
+harq       region state      144    0.00      748.0      588.4        gate
+harq       word assembly     316    0.23      1642.8     1285.5       gate
+harq       combiner          78     0.25      440.9      338.7        under the bar
+harq       stream            64     0.13      344.8      259.4        under the bar
+harq       output FIFO       325    0.08      1770.5     1354.1       gate
+code_gen   code state        348    1.07      1720.6     1329.9       gate
+decoder    ACK and held      172    0.00      889.8      672.9        gate
+decoder    jobs and engine   85     0.08      422.6      324.4        under the bar
+sample_in  sample input      64     2.23      334.8      246.2        under the bar
+=========  ================  =====  ========  =========  ===========  =============
+
+The thirteen groups to gate hold 5,741 flops, and their derived saving is
+21.95 mW, so the total power is expected at about 57 mW against release
+1.2's 78.73 mW. Of that saving, 3.35 uW a flop in each hold cycle (about
+19 mW) is the flops' own clock-pin power, which the power check counts as
+sequential, and the rest is leaf and bottom drivers, less the gate copies,
+which it counts in the clock network. The six groups under the bar would
+add 1.63 mW together.
+
+Another 2,565 ``core_clk`` flops hold in most cycles but have no load
+condition in the RTL, and their hold cycles cost 9.13 mW. The largest are
+the decoder's Hadamard delay lines (804 flops, 3.99 mW), which shift every
+cycle and keep recirculating while the transform engine waits. The tap tags
+of the lanes, the scheduler and the weighting stage, the H-ARQ and decoder
+symbol capture and ``tap_count`` load on every edge and are zero or
+unchanged in an idle slot, so their enable would be a new condition derived
+from the slot valids. They are left ungated.
+
+The script fails on a group pattern that matches no flop, a flop in no group
+or in two, a groups file without its columns, an instance-table line that it
+cannot read, and a simulation that ends without counts.
 
 14 Size
 =======
