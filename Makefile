@@ -103,7 +103,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
-	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test activity FORCE
+	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test gate-test activity FORCE
 
 all: gds
 
@@ -374,6 +374,45 @@ rf-test:
 	$(RF_TEST_DIR)/obj/finger_rf_tb 2>&1 | tee $(RF_TEST_DIR)/run.log | grep -E "^(CASE|FIGURE|FINGER|  )"; \
 	grep -q "^FINGER RF PASS" $(RF_TEST_DIR)/run.log; \
 	echo "rf-test took $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables
+# ----------------------------------------------------------------------------
+# The bench of design.json with the RTL's assertions on, in each of its runs,
+# so that a gate closed in a cycle in which its registers change fails.
+# GATE_RTL names the folder that stands for rtl/, so that a changed copy can
+# be checked.
+GATE_RTL      ?= rtl
+GATE_TEST_DIR := build/gate_test
+GATE_SRAMS    := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_, \
+                   1P_core_behavioral_bm_bist.v 1P_1024x64_c2_bm_bist.v \
+                   2P_core_behavioral_bm_bist_ideal.v 2P_256x32_c2_bm_bist.v)
+design_list    = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+
+gate-test:
+	rm -rf $(GATE_TEST_DIR)
+	mkdir -p $(GATE_TEST_DIR)
+	start=$$(date +%s); \
+	verilator --binary --assert --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL --top-module $(call design_list,[d['bench']['top']]) -Mdir $(GATE_TEST_DIR)/obj -o bench \
+	    $(patsubst rtl/%,$(GATE_RTL)/%,$(call design_list,d['files'])) tests/scan/sg13g2_slgcp_1.v \
+	    $(GATE_SRAMS) $(call design_list,d['bench']['files']) \
+	    > $(GATE_TEST_DIR)/build.log 2>&1 || { tail -20 $(GATE_TEST_DIR)/build.log; exit 1; }; \
+	failed=0; \
+	for run in $(call design_list,d['bench']['plusargs']); do \
+	    log=$(GATE_TEST_DIR)/$${run#+test=}.log; \
+	    status=0; \
+	    timeout 300 $(GATE_TEST_DIR)/obj/bench $$run +period_ns=9.2477 > $$log 2>&1 || status=$$?; \
+	    errors=$$(grep -cE "Assertion failed|%Error|BENCH FAIL" $$log || true); \
+	    verdict=PASS; \
+	    if [[ $$status -ne 0 || $$errors -ne 0 || "$$(grep -E "^BENCH " $$log | tail -1)" != "BENCH PASS" ]]; then \
+	        verdict=FAIL; failed=1; grep -m 3 -E "Assertion failed|%Error|BENCH FAIL" $$log || true; \
+	    fi; \
+	    printf "%-22s status %3s  errors %3s  %s\n" $${run#+test=} $$status $$errors $$verdict; \
+	done; \
+	echo "gate-test took $$(( $$(date +%s) - start )) s"; \
+	if [[ $$failed -ne 0 ]]; then echo "GATE TEST FAIL"; exit 1; fi; \
+	echo "GATE TEST PASS"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

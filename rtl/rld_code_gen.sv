@@ -5,6 +5,7 @@
 module rld_code_gen (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
 
     // start and step, one bit a user
     input  logic [3:0]       user_start,
@@ -40,6 +41,8 @@ module rld_code_gen (
         logic        long_feedback;
         logic        long_i;
         logic        long_q;
+        logic        state_enable;
+        logic        gated_clk;
 
         // --------------------------------------------------------------------
         // Feedback taps
@@ -70,7 +73,18 @@ module rld_code_gen (
         // --------------------------------------------------------------------
         // State
         // --------------------------------------------------------------------
-        always_ff @(posedge clk or negedge rst_n) begin
+        // The gate is open in reset. A simulation that starts in reset sees
+        // no falling edge of rst_n, and its clear then needs a clock.
+        assign state_enable = user_start[u] | chip_step[u] | ~rst_n;
+
+        rld_clock_gate u_state_gate (
+            .clk         (clk),
+            .enable      (state_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
             if (!rst_n) begin
                 pn_i      <= '0;
                 pn_q      <= '0;
@@ -85,7 +99,7 @@ module rld_code_gen (
                 chip      <= chip_init[u];
                 interlace <= (interlace_init[u] == 2'd3) ? 2'd0 : interlace_init[u];
                 prev_bits <= '0;
-            end else if (chip_step[u]) begin
+            end else begin
                 pn_i      <= {pn_i[13:0], pn_i_feedback};
                 pn_q      <= {pn_q[13:0], pn_q_feedback};
                 long_code <= {long_code[40:0], long_feedback};
@@ -96,6 +110,10 @@ module rld_code_gen (
                 end
             end
         end
+
+        // The state changes only at a start or a chip step
+        state_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            !(user_start[u] || chip_step[u]) || state_enable);
     end
 
 endmodule

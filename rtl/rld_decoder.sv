@@ -54,20 +54,42 @@ module rld_decoder (
 
     assign ack_close = res_valid & (res_chip[9:0] == 10'h3FF);
 
+    // Every gate of the unit is open in reset. A simulation that starts in
+    // reset sees no falling edge of rst_n, and its clear then needs a clock.
     for (genvar u = 0; u < USERS; u++) begin : g_ack
+        logic ack_enable;
+        logic gated_clk;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 ack_event[u] <= 1'b0;
-                ack_half[u]  <= 1'b0;
-                ack_sum[u]   <= '0;
             end else begin
                 ack_event[u] <= ack_close & (res_user == 2'(u));
-                if (ack_close & (res_user == 2'(u))) begin
-                    ack_half[u] <= res_chip[10];
-                    ack_sum[u]  <= res_ack;
-                end
             end
         end
+
+        assign ack_enable = (ack_close & (res_user == 2'(u))) | ~rst_n;
+
+        rld_clock_gate u_ack_gate (
+            .clk         (clk),
+            .enable      (ack_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ack_half[u] <= 1'b0;
+                ack_sum[u]  <= '0;
+            end else begin
+                ack_half[u] <= res_chip[10];
+                ack_sum[u]  <= res_ack;
+            end
+        end
+
+        ack_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((ack_close & (res_user == 2'(u))) ? {res_chip[10], res_ack} : {ack_half[u], ack_sum[u]})
+             == {ack_half[u], ack_sum[u]}) || ack_enable);
 
         assign ack_bit[u] = ($signed(ack_sum[u]) >= $signed(ack_threshold));
     end
@@ -311,18 +333,40 @@ module rld_decoder (
         // starts of one user are at least 1,000 cycles apart.
         assign held_drop[u] = symbol_load[u] & ~job_enqueue[u] & (jobs_pending[u] == held_wait[u]);
 
+        logic held_enable;
+        logic held_clk;
+
+        assign held_enable = live_hold[u] | ~rst_n;
+
+        rld_clock_gate u_held_gate (
+            .clk         (clk),
+            .enable      (held_enable),
+            .test_enable (test_mode),
+            .gated_clk   (held_clk)
+        );
+
+        always_ff @(posedge held_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held_rri[u] <= '0;
+                held_drc[u] <= '0;
+            end else begin
+                held_rri[u] <= symbol_rri;
+                held_drc[u] <= symbol_drc;
+            end
+        end
+
+        held_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((live_hold[u] ? {symbol_rri, symbol_drc} : {held_rri[u], held_drc[u]})
+             == {held_rri[u], held_drc[u]}) || held_enable);
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 held[u]      <= 1'b0;
                 held_wait[u] <= '0;
-                held_rri[u]  <= '0;
-                held_drc[u]  <= '0;
             end else begin
                 if (live_hold[u]) begin
                     held[u]      <= ~symbol_load[u] | job_enqueue[u];
                     held_wait[u] <= jobs_pending[u] - 3'(job_done[u]);
-                    held_rri[u]  <= symbol_rri;
-                    held_drc[u]  <= symbol_drc;
                 end else if (held[u]) begin
                     if (held_drop[u] | held_apply[u]) begin
                         held[u] <= 1'b0;

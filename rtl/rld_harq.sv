@@ -6,6 +6,7 @@ module rld_harq (
     input  logic                 clk,
     input  logic                 rst_early_n,
     input  logic                 rst_n,
+    input  logic                 test_mode,
 
     // Chip result bus
     input  logic                 res_valid,
@@ -236,16 +237,61 @@ module rld_harq (
     logic       combine_finish;
     logic [3:0] combine_region;
     logic [1:0] combine_position;
+    logic       arm_taken;
+    logic       arm_enable;
+    logic       region_enable;
+    logic       arm_clk;
+    logic       region_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Every gate of the unit is open in reset. A simulation that starts in
+    // reset sees no falling edge of rst_n, and its clear then needs a clock.
+    assign arm_taken     = slot_begin & arm_pending[begin_region];
+    assign arm_enable    = arm_valid | arm_taken | ~rst_n;
+    assign region_enable = combine_finish | arm_taken | ~rst_n;
+
+    rld_clock_gate u_arm_gate (
+        .clk         (clk),
+        .enable      (arm_enable),
+        .test_enable (test_mode),
+        .gated_clk   (arm_clk)
+    );
+
+    always_ff @(posedge arm_clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_pending        <= '0;
             arm_pending_length <= '0;
             arm_pending_first  <= '0;
-            region_active      <= '0;
-            region_position    <= '0;
-            region_length      <= '0;
-            region_filled      <= '0;
+        end else begin
+            if (arm_taken) begin
+                arm_pending[begin_region] <= 1'b0;
+            end
+
+            // A new ARM waits for the next slot begin, even in this cycle
+            if (arm_valid) begin
+                arm_pending[arm_region]        <= 1'b1;
+                arm_pending_length[arm_region] <= arm_length;
+                arm_pending_first[arm_region]  <= arm_first;
+            end
+        end
+    end
+
+    // The arrays change only in a cycle with an ARM or a slot that takes one
+    arm_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        !(arm_valid || (slot_begin && arm_pending[begin_region])) || arm_enable);
+
+    rld_clock_gate u_region_gate (
+        .clk         (clk),
+        .enable      (region_enable),
+        .test_enable (test_mode),
+        .gated_clk   (region_clk)
+    );
+
+    always_ff @(posedge region_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            region_active   <= '0;
+            region_position <= '0;
+            region_length   <= '0;
+            region_filled   <= '0;
         end else begin
             // Slot completion, after the write of its last word
             if (combine_finish) begin
@@ -259,22 +305,18 @@ module rld_harq (
             end
 
             // An ARM pending at a slot begin of its interlace takes effect
-            if (slot_begin & arm_pending[begin_region]) begin
-                arm_pending[begin_region]     <= 1'b0;
+            if (arm_taken) begin
                 region_active[begin_region]   <= 1'b1;
                 region_position[begin_region] <= 2'd0;
                 region_length[begin_region]   <= arm_pending_length[begin_region];
                 region_filled[begin_region]   <= slot_filled;
             end
-
-            // A new ARM waits for the next slot begin, even in this cycle
-            if (arm_valid) begin
-                arm_pending[arm_region]        <= 1'b1;
-                arm_pending_length[arm_region] <= arm_length;
-                arm_pending_first[arm_region]  <= arm_first;
-            end
         end
     end
+
+    // The arrays change only at a slot completion or a slot that takes an ARM
+    region_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        !(combine_finish || (slot_begin && arm_pending[begin_region])) || region_enable);
 
     // ------------------------------------------------------------------------
     // Word assembly per user
@@ -290,47 +332,85 @@ module rld_harq (
     logic [USERS-1:0]       user_word_taken;
 
     for (genvar u = 0; u < USERS; u++) begin : g_assembly
-        logic this_user;
+        logic       this_user;
         logic [1:0] lane;
+        logic       slot_enable;
+        logic       word_enable;
+        logic       slot_clk;
+        logic       word_clk;
 
-        assign this_user = (symbol_user == 2'(u));
-        assign lane      = symbol_chip[3:2];
+        assign this_user   = (symbol_user == 2'(u));
+        assign lane        = symbol_chip[3:2];
+        assign slot_enable = symbol_load[u] | symbol_stop[u] | (slot_begin & this_user) | ~rst_n;
+        assign word_enable = (data_symbol & this_user & user_combining[u]) | ~rst_n;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        // Slot of the user
+        rld_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (slot_enable),
+            .test_enable (test_mode),
+            .gated_clk   (slot_clk)
+        );
+
+        // A start or stop abandons the slot in progress
+        always_ff @(posedge slot_clk or negedge rst_n) begin
             if (!rst_n) begin
                 user_combining[u]  <= 1'b0;
                 user_region[u]     <= '0;
                 user_position[u]   <= '0;
                 user_write_only[u] <= 1'b0;
+            end else if (symbol_load[u] | symbol_stop[u]) begin
+                user_combining[u] <= 1'b0;
+            end else begin
+                user_combining[u]  <= slot_combined;
+                user_region[u]     <= begin_region;
+                user_position[u]   <= slot_position;
+                user_write_only[u] <= (3'(slot_position) >= slot_filled);
+            end
+        end
+
+        slot_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((symbol_load[u] | symbol_stop[u]) ? {1'b0, user_region[u], user_position[u], user_write_only[u]}
+              : (slot_begin & this_user) ? {slot_combined, begin_region, slot_position, 3'(slot_position) >= slot_filled}
+              : {user_combining[u], user_region[u], user_position[u], user_write_only[u]})
+             == {user_combining[u], user_region[u], user_position[u], user_write_only[u]}) || slot_enable);
+
+        // Word of the user
+        rld_clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (word_enable),
+            .test_enable (test_mode),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 user_word[u]       <= '0;
                 user_word_index[u] <= '0;
-                user_word_ready[u] <= 1'b0;
             end else begin
-                // A start or stop abandons the slot in progress
-                if (symbol_load[u] | symbol_stop[u]) begin
-                    user_combining[u] <= 1'b0;
-                end else if (slot_begin & this_user) begin
-                    user_combining[u]  <= slot_combined;
-                    user_region[u]     <= begin_region;
-                    user_position[u]   <= slot_position;
-                    user_write_only[u] <= (3'(slot_position) >= slot_filled);
-                end
-
-                if (data_symbol & this_user & user_combining[u]) begin
-                    case (lane)
-                        2'd0:    user_word[u][15:0]  <= {symbol_q, symbol_i};
-                        2'd1:    user_word[u][31:16] <= {symbol_q, symbol_i};
-                        2'd2:    user_word[u][47:32] <= {symbol_q, symbol_i};
-                        default: user_word[u][63:48] <= {symbol_q, symbol_i};
-                    endcase
-                end
-
-                if (data_symbol & this_user & user_combining[u] & (lane == 2'd3)) begin
-                    user_word_ready[u] <= 1'b1;
+                case (lane)
+                    2'd0:    user_word[u][15:0]  <= {symbol_q, symbol_i};
+                    2'd1:    user_word[u][31:16] <= {symbol_q, symbol_i};
+                    2'd2:    user_word[u][47:32] <= {symbol_q, symbol_i};
+                    default: user_word[u][63:48] <= {symbol_q, symbol_i};
+                endcase
+                if (lane == 2'd3) begin
                     user_word_index[u] <= symbol_chip[10:4];
-                end else if (user_word_taken[u]) begin
-                    user_word_ready[u] <= 1'b0;
                 end
+            end
+        end
+
+        // The word and its index change only with a data symbol of a slot in progress
+        word_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            !(data_symbol && this_user && user_combining[u]) || word_enable);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                user_word_ready[u] <= 1'b0;
+            end else if (data_symbol & this_user & user_combining[u] & (lane == 2'd3)) begin
+                user_word_ready[u] <= 1'b1;
+            end else if (user_word_taken[u]) begin
+                user_word_ready[u] <= 1'b0;
             end
         end
     end
@@ -560,16 +640,40 @@ module rld_harq (
     assign fifo_word = stream_qpsk ? read_word
                                    : {read_word[55:48], read_word[39:32], read_word[23:16], read_word[7:0], stream_half};
 
+    for (genvar k = 0; k < FIFO; k++) begin : g_fifo_entry
+        logic entry_enable;
+        logic gated_clk;
+
+        assign entry_enable = (fifo_push & (fifo_write_ptr == 2'(k))) | ~rst_n;
+
+        rld_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fifo_entry[k] <= '0;
+            end else begin
+                fifo_entry[k] <= fifo_word;
+            end
+        end
+
+        entry_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((fifo_push & (fifo_write_ptr == 2'(k))) ? fifo_word : fifo_entry[k]) == fifo_entry[k])
+            || entry_enable);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_entry     <= '0;
             fifo_write_ptr <= '0;
             fifo_read_ptr  <= '0;
             fifo_count     <= '0;
         end else begin
             if (fifo_push) begin
-                fifo_entry[fifo_write_ptr] <= fifo_word;
-                fifo_write_ptr             <= fifo_write_ptr + 2'd1;
+                fifo_write_ptr <= fifo_write_ptr + 2'd1;
             end
             if (fifo_pop) begin
                 fifo_read_ptr <= fifo_read_ptr + 2'd1;
@@ -593,19 +697,37 @@ module rld_harq (
     assign fifo_pop      = stream_active & out_free & ((fifo_count >= 3'd2) | ((fifo_count == 3'd1) & no_more_words));
     assign transfer      = soft_valid & soft_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic soft_enable;
+    logic soft_clk;
+
+    assign soft_enable = fifo_pop | ~rst_n;
+
+    rld_clock_gate u_soft_gate (
+        .clk         (clk),
+        .enable      (soft_enable),
+        .test_enable (test_mode),
+        .gated_clk   (soft_clk)
+    );
+
+    always_ff @(posedge soft_clk or negedge rst_n) begin
         if (!rst_n) begin
             soft_data      <= '0;
             soft_user      <= '0;
             soft_interlace <= '0;
             soft_last      <= 1'b0;
-        end else if (fifo_pop) begin
+        end else begin
             soft_data      <= fifo_entry[fifo_read_ptr];
             soft_user      <= stream_user_reg;
             soft_interlace <= stream_interlace_reg;
             soft_last      <= (fifo_count == 3'd1) & no_more_words;
         end
     end
+
+    soft_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        ((fifo_pop ? {fifo_entry[fifo_read_ptr], stream_user_reg, stream_interlace_reg,
+                      (fifo_count == 3'd1) & no_more_words}
+                   : {soft_data, soft_user, soft_interlace, soft_last})
+         == {soft_data, soft_user, soft_interlace, soft_last}) || soft_enable);
 
     // Port flop, cleared through D one cycle ahead of the core reset
     always_ff @(posedge clk) begin

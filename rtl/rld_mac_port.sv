@@ -6,6 +6,7 @@ module rld_mac_port (
     input  logic        clk,
     input  logic        rst_early_n,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // North edge
     output logic [31:0] mac_res_data,
@@ -79,16 +80,42 @@ module rld_mac_port (
         assign queue_head[q]  = entry[read_ptr];
         assign write          = queue_push[q] & ~queue_full[q];
 
+        // One clock gate for each entry. Every gate of the unit is open in
+        // reset: a simulation that starts in reset sees no falling edge of
+        // rst_n, and its clear then needs a clock.
+        for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+            logic entry_enable;
+            logic gated_clk;
+
+            assign entry_enable = (write & (write_ptr == PTR'(k))) | ~rst_n;
+
+            rld_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_enable),
+                .test_enable (test_mode),
+                .gated_clk   (gated_clk)
+            );
+
+            always_ff @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry[k] <= '0;
+                end else begin
+                    entry[k] <= queue_word[q];
+                end
+            end
+
+            entry_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+                (((write & (write_ptr == PTR'(k))) ? queue_word[q] : entry[k]) == entry[k]) || entry_enable);
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                entry     <= '0;
                 write_ptr <= '0;
                 read_ptr  <= '0;
                 count     <= '0;
             end else begin
                 if (write) begin
-                    entry[write_ptr] <= queue_word[q];
-                    write_ptr        <= write_ptr + 1'b1;
+                    write_ptr <= write_ptr + 1'b1;
                 end
                 if (queue_pop[q]) begin
                     read_ptr <= read_ptr + 1'b1;

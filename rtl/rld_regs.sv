@@ -8,6 +8,7 @@ module rld_regs #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      test_mode,
 
     // Ring crossing
     input  logic                      ring_req,
@@ -98,6 +99,8 @@ module rld_regs #(
     logic        access_write;
     logic [7:0]  access_addr;
     logic [31:0] access_wdata;
+    logic        access_enable;
+    logic        access_clk;
 
     // The handshake side of the crossing is kept out of the core reset, so a
     // core reset never drops an acknowledge or its read data while the ring
@@ -112,19 +115,39 @@ module rld_regs #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            startup      <= '0;
+            startup <= '0;
+        end else begin
+            startup <= {startup[0], 1'b1};
+        end
+    end
+
+    // Every gate of the unit is open in reset. A simulation that starts in
+    // reset sees no falling edge of rst_n, and its clear then needs a clock.
+    assign access_enable = ((link_state == LINK_IDLE) & request_sync) | ~rst_n;
+
+    rld_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_enable),
+        .test_enable (test_mode),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_addr  <= '0;
             access_wdata <= '0;
         end else begin
-            startup <= {startup[0], 1'b1};
-            if ((link_state == LINK_IDLE) & request_sync) begin
-                access_write <= ring_write;
-                access_addr  <= ring_addr;
-                access_wdata <= ring_wdata;
-            end
+            access_write <= ring_write;
+            access_addr  <= ring_addr;
+            access_wdata <= ring_wdata;
         end
     end
+
+    access_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        ((((link_state == LINK_IDLE) & request_sync) ? {ring_write, ring_addr, ring_wdata}
+                                                    : {access_write, access_addr, access_wdata})
+         == {access_write, access_addr, access_wdata}) || access_enable);
 
     assign running = startup[1];
 
@@ -211,11 +234,8 @@ module rld_regs #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status          <= '0;
-            tap_count       <= '0;
-            ack_threshold   <= '0;
-            track_log2      <= 4'd4;
-            track_threshold <= '0;
+            status    <= '0;
+            tap_count <= '0;
         end else begin
             // New events win over a clear in the same cycle
             if (global_write & (access_addr[3:0] == ADDR_STATUS[3:0])) begin
@@ -230,17 +250,61 @@ module rld_regs #(
             end else begin
                 tap_count <= tap_count + 32'(tap_increment);
             end
-
-            if (global_write & (access_addr[3:0] == ADDR_ACK_THRESH[3:0])) begin
-                ack_threshold <= access_wdata[25:0];
-            end
-
-            if (global_write & (access_addr[3:0] == ADDR_TRACK[3:0])) begin
-                track_log2      <= track_write_log2;
-                track_threshold <= access_wdata[31:16];
-            end
         end
     end
+
+    // ACK threshold
+    logic ack_threshold_enable;
+    logic ack_threshold_clk;
+
+    assign ack_threshold_enable = (global_write & (access_addr[3:0] == ADDR_ACK_THRESH[3:0])) | ~rst_n;
+
+    rld_clock_gate u_ack_threshold_gate (
+        .clk         (clk),
+        .enable      (ack_threshold_enable),
+        .test_enable (test_mode),
+        .gated_clk   (ack_threshold_clk)
+    );
+
+    always_ff @(posedge ack_threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_threshold <= '0;
+        end else begin
+            ack_threshold <= access_wdata[25:0];
+        end
+    end
+
+    ack_threshold_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        (((global_write & (access_addr[3:0] == ADDR_ACK_THRESH[3:0])) ? access_wdata[25:0] : ack_threshold)
+         == ack_threshold) || ack_threshold_enable);
+
+    // Tracking settings
+    logic track_enable;
+    logic track_clk;
+
+    assign track_enable = (global_write & (access_addr[3:0] == ADDR_TRACK[3:0])) | ~rst_n;
+
+    rld_clock_gate u_track_gate (
+        .clk         (clk),
+        .enable      (track_enable),
+        .test_enable (test_mode),
+        .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_log2      <= 4'd4;
+            track_threshold <= '0;
+        end else begin
+            track_log2      <= track_write_log2;
+            track_threshold <= access_wdata[31:16];
+        end
+    end
+
+    track_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        (((global_write & (access_addr[3:0] == ADDR_TRACK[3:0])) ? {track_write_log2, access_wdata[31:16]}
+                                                                 : {track_log2, track_threshold})
+         == {track_log2, track_threshold}) || track_enable);
 
     // ------------------------------------------------------------------------
     // User registers
@@ -253,7 +317,11 @@ module rld_regs #(
     logic [USERS-1:0]                        start_write;
 
     for (genvar u = 0; u < USERS; u++) begin : g_user
-        logic control_write;
+        localparam int LAST_REG = int'(OFFSET_FIRST) + (CONTEXTS_PER_USER - 1) / 4;
+
+        logic                         control_write;
+        logic [LAST_REG:START_SAMPLE] register_enable;
+        logic [LAST_REG:START_SAMPLE] register_clk;
 
         assign control_write  = user_write[u] & (user_reg == USER_CTRL);
         assign start_write[u] = control_write & access_wdata[0];
@@ -267,18 +335,7 @@ module rld_regs #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                armed[u]          <= 1'b0;
-                start_sample[u]   <= '0;
-                pn_i_init[u]      <= '0;
-                pn_q_init[u]      <= '0;
-                lc_init[u]        <= '0;
-                lc_mask_i[u]      <= '0;
-                lc_mask_q[u]      <= '0;
-                chip_init[u]      <= '0;
-                interlace_init[u] <= '0;
-                data_shift[u]     <= '0;
-                sym_shift[u]      <= '0;
-                user_enable[u]    <= '0;
+                armed[u] <= 1'b0;
             end else begin
                 // Stop first, then start, so both together re-arm a stopped user
                 if (start_write[u]) begin
@@ -286,64 +343,187 @@ module rld_regs #(
                 end else if (stop_write[u] | user_load[u]) begin
                     armed[u] <= 1'b0;
                 end
-
-                if (user_write[u]) begin
-                    case (user_reg)
-                        START_SAMPLE: begin
-                            start_sample[u] <= access_wdata;
-                        end
-                        PN_STATE: begin
-                            pn_i_init[u] <= access_wdata[14:0];
-                            pn_q_init[u] <= access_wdata[30:16];
-                        end
-                        LC_STATE_LO: begin
-                            lc_init[u][31:0] <= access_wdata;
-                        end
-                        LC_STATE_HI: begin
-                            lc_init[u][41:32] <= access_wdata[9:0];
-                        end
-                        MASK_I_LO: begin
-                            lc_mask_i[u][31:0] <= access_wdata;
-                        end
-                        MASK_I_HI: begin
-                            lc_mask_i[u][41:32] <= access_wdata[9:0];
-                        end
-                        MASK_Q_LO: begin
-                            lc_mask_q[u][31:0] <= access_wdata;
-                        end
-                        MASK_Q_HI: begin
-                            lc_mask_q[u][41:32] <= access_wdata[9:0];
-                        end
-                        SLOT_POS: begin
-                            chip_init[u]      <= access_wdata[10:0];
-                            interlace_init[u] <= (access_wdata[17:16] == 2'd3) ? 2'd0 : access_wdata[17:16];
-                        end
-                        SCALE: begin
-                            data_shift[u] <= access_wdata[3:0];
-                            sym_shift[u]  <= access_wdata[11:8];
-                        end
-                        CONTEXT_ENABLE: begin
-                            user_enable[u] <= access_wdata[CONTEXTS_PER_USER-1:0];
-                        end
-                        default: begin
-                        end
-                    endcase
-                end
             end
         end
+
+        // One clock gate for each register address of the user
+        for (genvar r = START_SAMPLE; r <= LAST_REG; r++) begin : g_register_gate
+            assign register_enable[r] = (user_write[u] & (user_reg == 4'(r))) | ~rst_n;
+
+            rld_clock_gate u_register_gate (
+                .clk         (clk),
+                .enable      (register_enable[r]),
+                .test_enable (test_mode),
+                .gated_clk   (register_clk[r])
+            );
+        end
+
+        always_ff @(posedge register_clk[START_SAMPLE] or negedge rst_n) begin
+            if (!rst_n) begin
+                start_sample[u] <= '0;
+            end else begin
+                start_sample[u] <= access_wdata;
+            end
+        end
+
+        start_sample_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == START_SAMPLE)) ? access_wdata : start_sample[u])
+             == start_sample[u])
+            || register_enable[START_SAMPLE]);
+
+        always_ff @(posedge register_clk[PN_STATE] or negedge rst_n) begin
+            if (!rst_n) begin
+                pn_i_init[u] <= '0;
+                pn_q_init[u] <= '0;
+            end else begin
+                pn_i_init[u] <= access_wdata[14:0];
+                pn_q_init[u] <= access_wdata[30:16];
+            end
+        end
+
+        pn_state_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == PN_STATE)) ? {access_wdata[14:0], access_wdata[30:16]} : {pn_i_init[u], pn_q_init[u]})
+             == {pn_i_init[u], pn_q_init[u]})
+            || register_enable[PN_STATE]);
+
+        always_ff @(posedge register_clk[LC_STATE_LO] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_init[u][31:0] <= '0;
+            end else begin
+                lc_init[u][31:0] <= access_wdata;
+            end
+        end
+
+        lc_state_lo_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == LC_STATE_LO)) ? access_wdata : lc_init[u][31:0])
+             == lc_init[u][31:0])
+            || register_enable[LC_STATE_LO]);
+
+        always_ff @(posedge register_clk[LC_STATE_HI] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_init[u][41:32] <= '0;
+            end else begin
+                lc_init[u][41:32] <= access_wdata[9:0];
+            end
+        end
+
+        lc_state_hi_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == LC_STATE_HI)) ? access_wdata[9:0] : lc_init[u][41:32])
+             == lc_init[u][41:32])
+            || register_enable[LC_STATE_HI]);
+
+        always_ff @(posedge register_clk[MASK_I_LO] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_mask_i[u][31:0] <= '0;
+            end else begin
+                lc_mask_i[u][31:0] <= access_wdata;
+            end
+        end
+
+        mask_i_lo_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == MASK_I_LO)) ? access_wdata : lc_mask_i[u][31:0])
+             == lc_mask_i[u][31:0])
+            || register_enable[MASK_I_LO]);
+
+        always_ff @(posedge register_clk[MASK_I_HI] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_mask_i[u][41:32] <= '0;
+            end else begin
+                lc_mask_i[u][41:32] <= access_wdata[9:0];
+            end
+        end
+
+        mask_i_hi_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == MASK_I_HI)) ? access_wdata[9:0] : lc_mask_i[u][41:32])
+             == lc_mask_i[u][41:32])
+            || register_enable[MASK_I_HI]);
+
+        always_ff @(posedge register_clk[MASK_Q_LO] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_mask_q[u][31:0] <= '0;
+            end else begin
+                lc_mask_q[u][31:0] <= access_wdata;
+            end
+        end
+
+        mask_q_lo_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == MASK_Q_LO)) ? access_wdata : lc_mask_q[u][31:0])
+             == lc_mask_q[u][31:0])
+            || register_enable[MASK_Q_LO]);
+
+        always_ff @(posedge register_clk[MASK_Q_HI] or negedge rst_n) begin
+            if (!rst_n) begin
+                lc_mask_q[u][41:32] <= '0;
+            end else begin
+                lc_mask_q[u][41:32] <= access_wdata[9:0];
+            end
+        end
+
+        mask_q_hi_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == MASK_Q_HI)) ? access_wdata[9:0] : lc_mask_q[u][41:32])
+             == lc_mask_q[u][41:32])
+            || register_enable[MASK_Q_HI]);
+
+        always_ff @(posedge register_clk[SLOT_POS] or negedge rst_n) begin
+            if (!rst_n) begin
+                chip_init[u]      <= '0;
+                interlace_init[u] <= '0;
+            end else begin
+                chip_init[u]      <= access_wdata[10:0];
+                interlace_init[u] <= (access_wdata[17:16] == 2'd3) ? 2'd0 : access_wdata[17:16];
+            end
+        end
+
+        slot_pos_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == SLOT_POS)) ? {access_wdata[10:0], ((access_wdata[17:16] == 2'd3) ? 2'd0 : access_wdata[17:16])} : {chip_init[u], interlace_init[u]})
+             == {chip_init[u], interlace_init[u]})
+            || register_enable[SLOT_POS]);
+
+        always_ff @(posedge register_clk[SCALE] or negedge rst_n) begin
+            if (!rst_n) begin
+                data_shift[u] <= '0;
+                sym_shift[u]  <= '0;
+            end else begin
+                data_shift[u] <= access_wdata[3:0];
+                sym_shift[u]  <= access_wdata[11:8];
+            end
+        end
+
+        scale_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == SCALE)) ? {access_wdata[3:0], access_wdata[11:8]} : {data_shift[u], sym_shift[u]})
+             == {data_shift[u], sym_shift[u]})
+            || register_enable[SCALE]);
+
+        always_ff @(posedge register_clk[CONTEXT_ENABLE] or negedge rst_n) begin
+            if (!rst_n) begin
+                user_enable[u] <= '0;
+            end else begin
+                user_enable[u] <= access_wdata[CONTEXTS_PER_USER-1:0];
+            end
+        end
+
+        context_enable_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            (((user_write[u] & (user_reg == CONTEXT_ENABLE)) ? access_wdata[CONTEXTS_PER_USER-1:0] : user_enable[u])
+             == user_enable[u])
+            || register_enable[CONTEXT_ENABLE]);
 
         // Context offsets, four a register
         for (genvar l = 0; l < CONTEXTS_PER_USER; l++) begin : g_offset
             localparam logic [3:0] OFFSET_REG = OFFSET_FIRST + 4'(l / 4);
             localparam int         OFFSET_LSB = 8 * (l % 4);
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge register_clk[OFFSET_REG] or negedge rst_n) begin
                 if (!rst_n) begin
                     ctx_offset[u*CONTEXTS_PER_USER + l] <= '0;
-                end else if (user_write[u] & (user_reg == OFFSET_REG)) begin
+                end else begin
                     ctx_offset[u*CONTEXTS_PER_USER + l] <= access_wdata[OFFSET_LSB +: 8];
                 end
             end
+
+            offset_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+                (((user_write[u] & (user_reg == OFFSET_REG)) ? access_wdata[OFFSET_LSB +: 8]
+                                                             : ctx_offset[u*CONTEXTS_PER_USER + l])
+                 == ctx_offset[u*CONTEXTS_PER_USER + l]) || register_enable[OFFSET_REG]);
         end
     end
 
@@ -406,13 +586,25 @@ module rld_regs #(
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_enable;
+    logic read_clk;
+
+    assign read_enable = (link_state == LINK_ACCESS) | ~rst_n;
+
+    rld_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             global_read   <= '0;
             user_read     <= '0;
             position_read <= '0;
             read_class    <= '0;
-        end else if (link_state == LINK_ACCESS) begin
+        end else begin
             global_read <= global_view;
             user_read   <= '0;
             if ((access_addr[7:4] != 4'h0) & (access_addr[7:4] <= 4'(USERS))) begin
@@ -426,18 +618,41 @@ module rld_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (link_state == LINK_READ) begin
-            if (running) begin
-                case (read_class)
-                    2'd0:    core_rdata <= global_read;
-                    2'd1:    core_rdata <= user_read;
-                    default: core_rdata <= {16'd0, position_read};
-                endcase
-            end else begin
-                core_rdata <= '0;
-            end
+    // The registers are loaded in every access cycle
+    read_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        (link_state != LINK_ACCESS) || read_enable);
+
+    logic        rdata_enable;
+    logic        rdata_clk;
+    logic [31:0] rdata_next;
+
+    assign rdata_enable = link_state == LINK_READ;
+
+    always_comb begin
+        if (running) begin
+            case (read_class)
+                2'd0:    rdata_next = global_read;
+                2'd1:    rdata_next = user_read;
+                default: rdata_next = {16'd0, position_read};
+            endcase
+        end else begin
+            rdata_next = '0;
         end
     end
+
+    rld_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rdata_enable),
+        .test_enable (test_mode),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+        core_rdata <= rdata_next;
+    end
+
+    // No reset here, so the check runs from the first edge
+    rdata_gate_open: assert property (@(posedge clk)
+        (((link_state == LINK_READ) ? rdata_next : core_rdata) == core_rdata) || rdata_enable);
 
 endmodule

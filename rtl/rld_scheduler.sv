@@ -8,6 +8,7 @@ module rld_scheduler #(
 ) (
     input  logic                             clk,
     input  logic                             rst_n,
+    input  logic                             test_mode,
 
     // sample writes, positions use the low 16 bits
     input  logic                             sample_valid,
@@ -112,10 +113,24 @@ module rld_scheduler #(
         localparam int LOCAL = c % CONTEXTS_PER_USER;
 
         logic written;
+        logic slipped;
+        logic context_enable;
+        logic gated_clk;
 
-        assign written = pass_write[USER] && (pass_local[USER] == LOCAL_WIDTH'(LOCAL));
+        // Every gate of the unit is open in reset. A simulation that starts in
+        // reset sees no falling edge of rst_n, and its clear then needs a clock.
+        assign written        = pass_write[USER] && (pass_local[USER] == LOCAL_WIDTH'(LOCAL));
+        assign slipped        = slip_valid && (slip_ctx == CTX_WIDTH'(c));
+        assign context_enable = written | slipped | ~rst_n;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        rld_clock_gate u_context_gate (
+            .clk         (clk),
+            .enable      (context_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
             if (!rst_n) begin
                 position[c]     <= '0;
                 slip_pending[c] <= '0;
@@ -124,10 +139,15 @@ module rld_scheduler #(
                 position[c]     <= pass_value[USER];
                 slip_pending[c] <= '0;
                 slip_last[c]    <= pass_load[USER] ? 2'd0 : slip_pending[c];
-            end else if (slip_valid && (slip_ctx == CTX_WIDTH'(c))) begin
+            end else begin
                 slip_pending[c] <= slip_value;
             end
         end
+
+        context_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((written ? {pass_value[USER], 2'd0, (pass_load[USER] ? 2'd0 : slip_pending[c])}
+                      : {position[c], (slipped ? slip_value : slip_pending[c]), slip_last[c]})
+             == {position[c], slip_pending[c], slip_last[c]}) || context_enable);
     end
 
     assign ctx_pos = position;
@@ -249,44 +269,15 @@ module rld_scheduler #(
                 load_sample  <= '0;
                 first        <= 1'b0;
                 zero         <= 1'b0;
-                spread_bad   <= 1'b0;
-                pos_max      <= '0;
                 index        <= '0;
                 drain_count  <= '0;
                 load_pass    <= 1'b0;
                 pass_step    <= '0;
-                pass_new     <= '0;
-                pass_ref     <= '0;
-                max_delta    <= '0;
-                min_delta    <= '0;
                 start_pulse  <= 1'b0;
                 fault_pulse  <= 1'b0;
             end else begin
                 start_pulse <= 1'b0;
                 fault_pulse <= 1'b0;
-
-                // Pass pipeline
-                if (pass_stage1) begin
-                    pass_new <= pass_value[u];
-                end
-                if (pass_stage2) begin
-                    if (pass_step == LOCAL_WIDTH'(1)) begin
-                        pass_ref  <= pass_new;
-                        max_delta <= '0;
-                        min_delta <= '0;
-                    end else begin
-                        if (pass_delta > max_delta) begin
-                            max_delta <= pass_delta;
-                        end
-                        if (pass_delta < min_delta) begin
-                            min_delta <= pass_delta;
-                        end
-                    end
-                end
-                if (pass_final) begin
-                    pos_max    <= pass_ref + max_delta;
-                    spread_bad <= (17'(max_delta) - 17'(min_delta)) > 17'(SPREAD_LIMIT);
-                end
 
                 case (user_state)
                     IDLE: begin
@@ -406,6 +397,96 @@ module rld_scheduler #(
                 end
             end
         end
+
+        // --------------------------------------------------------------------
+        // Gated registers
+        // --------------------------------------------------------------------
+        logic pass_new_enable;
+        logic compare_enable;
+        logic final_enable;
+        logic pass_new_clk;
+        logic compare_clk;
+        logic final_clk;
+
+        assign pass_new_enable = pass_stage1 | ~rst_n;
+        assign compare_enable  = pass_stage2 | ~rst_n;
+        assign final_enable    = pass_final | ~rst_n;
+
+        // Pass pipeline, first stage
+        rld_clock_gate u_pass_new_gate (
+            .clk         (clk),
+            .enable      (pass_new_enable),
+            .test_enable (test_mode),
+            .gated_clk   (pass_new_clk)
+        );
+
+        always_ff @(posedge pass_new_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pass_new <= '0;
+            end else begin
+                pass_new <= pass_value[u];
+            end
+        end
+
+        pass_new_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((pass_stage1 ? pass_value[u] : pass_new) == pass_new) || pass_new_enable);
+
+        // Distance to context 0
+        rld_clock_gate u_compare_gate (
+            .clk         (clk),
+            .enable      (compare_enable),
+            .test_enable (test_mode),
+            .gated_clk   (compare_clk)
+        );
+
+        always_ff @(posedge compare_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pass_ref  <= '0;
+                max_delta <= '0;
+                min_delta <= '0;
+            end else if (pass_step == LOCAL_WIDTH'(1)) begin
+                pass_ref  <= pass_new;
+                max_delta <= '0;
+                min_delta <= '0;
+            end else begin
+                if (pass_delta > max_delta) begin
+                    max_delta <= pass_delta;
+                end
+                if (pass_delta < min_delta) begin
+                    min_delta <= pass_delta;
+                end
+            end
+        end
+
+        compare_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((!pass_stage2 ? {pass_ref, max_delta, min_delta}
+              : (pass_step == LOCAL_WIDTH'(1)) ? {pass_new, 32'd0}
+              : {pass_ref, ((pass_delta > max_delta) ? pass_delta : max_delta),
+                           ((pass_delta < min_delta) ? pass_delta : min_delta)})
+             == {pass_ref, max_delta, min_delta}) || compare_enable);
+
+        // Latest position and spread
+        rld_clock_gate u_final_gate (
+            .clk         (clk),
+            .enable      (final_enable),
+            .test_enable (test_mode),
+            .gated_clk   (final_clk)
+        );
+
+        always_ff @(posedge final_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pos_max    <= '0;
+                spread_bad <= 1'b0;
+            end else begin
+                pos_max    <= pass_ref + max_delta;
+                spread_bad <= (17'(max_delta) - 17'(min_delta)) > 17'(SPREAD_LIMIT);
+            end
+        end
+
+        final_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((pass_final ? {pass_ref + max_delta, (17'(max_delta) - 17'(min_delta)) > 17'(SPREAD_LIMIT)}
+                         : {pos_max, spread_bad})
+             == {pos_max, spread_bad}) || final_enable);
 
         // --------------------------------------------------------------------
         // Tap candidates

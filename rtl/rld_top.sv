@@ -213,6 +213,7 @@ module rld_top #(
     ) u_regs (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .ring_req        (ring_req),
         .ring_write      (ring_write),
         .ring_addr       (ring_addr),
@@ -280,6 +281,7 @@ module rld_top #(
     rld_code_gen u_code_gen (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .user_start     (user_start),
         .chip_step      (chip_step),
         .pn_i_init      (pn_i_init),
@@ -300,6 +302,7 @@ module rld_top #(
     ) u_scheduler (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .sample_valid   (sample_valid),
         .sample_index   (sample_index),
         .user_load      (user_load),
@@ -477,6 +480,7 @@ module rld_top #(
     ) u_weighting (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .user_start    (user_start),
         .in_valid      (lane_valid),
         .in_ctx        (lane_ctx),
@@ -509,6 +513,7 @@ module rld_top #(
     ) u_tracking (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .user_start      (user_start),
         .track_log2      (track_log2),
         .track_threshold (track_threshold),
@@ -573,6 +578,7 @@ module rld_top #(
         .clk              (clk),
         .rst_early_n      (core_rst_early_n),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .mac_res_data     (mac_res_data),
         .mac_res_valid    (mac_res_valid),
         .mac_res_ready    (mac_res_ready),
@@ -605,6 +611,7 @@ module rld_top #(
         .clk              (clk),
         .rst_early_n      (core_rst_early_n),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .res_valid        (res_valid),
         .res_user         (res_user),
         .res_chip         (res_chip),

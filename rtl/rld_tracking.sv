@@ -8,6 +8,7 @@ module rld_tracking #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 test_mode,
     input  logic [3:0]           user_start,
 
     // configuration
@@ -53,18 +54,38 @@ module rld_tracking #(
 
     assign total = read_value + ACC_WIDTH'(read_diff);
 
+    // Every gate is open in reset. A simulation that starts in reset sees no
+    // falling edge of rst_n, and its clear then needs a clock.
     for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
         localparam int USER = c / CONTEXTS_PER_USER;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic update;
+        logic accumulator_enable;
+        logic gated_clk;
+
+        assign update             = read_valid && (read_ctx == CTX_WIDTH'(c));
+        assign accumulator_enable = user_start[USER] | update | ~rst_n;
+
+        rld_clock_gate u_accumulator_gate (
+            .clk         (clk),
+            .enable      (accumulator_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
             if (!rst_n) begin
                 accumulator[c] <= '0;
-            end else if (user_start[USER]) begin
+            end else if (user_start[USER] || read_boundary) begin
                 accumulator[c] <= '0;
-            end else if (read_valid && (read_ctx == CTX_WIDTH'(c))) begin
-                accumulator[c] <= read_boundary ? '0 : total;
+            end else begin
+                accumulator[c] <= total;
             end
         end
+
+        accumulator_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((user_start[USER] ? '0 : update ? (read_boundary ? '0 : total) : accumulator[c])
+             == accumulator[c]) || accumulator_enable);
     end
 
     // ------------------------------------------------------------------------

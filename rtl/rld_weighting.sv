@@ -8,6 +8,7 @@ module rld_weighting #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      test_mode,
     input  logic [3:0]                user_start,
 
     // taps from both lanes, index 0 for lane 0
@@ -255,28 +256,51 @@ module rld_weighting #(
     logic [10:0]        s8_chip;
     logic [1:0]         s8_interlace;
 
+    logic               s8_enable;
+    logic               s8_clk;
+
     assign next_chip_real = (s7_first ? 16'sd0 : chip_real) + 16'(s7_real);
     assign next_chip_imag = (s7_first ? 16'sd0 : chip_imag) + 16'(s7_imag);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            s8_done <= 1'b0;
+        end else begin
+            s8_done <= s7_valid && s7_last;
+        end
+    end
+
+    // Every gate of the unit is open in reset. A simulation that starts in
+    // reset sees no falling edge of rst_n, and its clear then needs a clock.
+    assign s8_enable = s7_valid | ~rst_n;
+
+    rld_clock_gate u_s8_gate (
+        .clk         (clk),
+        .enable      (s8_enable),
+        .test_enable (test_mode),
+        .gated_clk   (s8_clk)
+    );
+
+    always_ff @(posedge s8_clk or negedge rst_n) begin
+        if (!rst_n) begin
             chip_real    <= '0;
             chip_imag    <= '0;
-            s8_done      <= 1'b0;
             s8_user      <= '0;
             s8_chip      <= '0;
             s8_interlace <= '0;
         end else begin
-            s8_done <= s7_valid && s7_last;
-            if (s7_valid) begin
-                chip_real    <= next_chip_real;
-                chip_imag    <= next_chip_imag;
-                s8_user      <= s7_user;
-                s8_chip      <= s7_chip;
-                s8_interlace <= s7_interlace;
-            end
+            chip_real    <= next_chip_real;
+            chip_imag    <= next_chip_imag;
+            s8_user      <= s7_user;
+            s8_chip      <= s7_chip;
+            s8_interlace <= s7_interlace;
         end
     end
+
+    s8_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        ((s7_valid ? {next_chip_real, next_chip_imag, s7_user, s7_chip, s7_interlace}
+                   : {chip_real, chip_imag, s8_user, s8_chip, s8_interlace})
+         == {chip_real, chip_imag, s8_user, s8_chip, s8_interlace}) || s8_enable);
 
     // ------------------------------------------------------------------------
     // S9 Walsh signs and accumulator select
@@ -314,9 +338,39 @@ module rld_weighting #(
     assign minus_real = -17'(chip_real);
     assign minus_imag = -17'(chip_imag);
 
+    logic               s9_enable;
+    logic               s9_clk;
+    logic signed [16:0] term_data_i;
+    logic signed [16:0] term_data_q;
+    logic signed [16:0] term_rri;
+    logic signed [16:0] term_drc;
+    logic signed [16:0] term_ack;
+
+    assign term_data_i = s8_chip[1] ? minus_real : plus_real;
+    assign term_data_q = s8_chip[1] ? minus_imag : plus_imag;
+    assign term_rri    = s8_chip[2] ? minus_real : plus_real;
+    assign term_drc    = s8_chip[3] ? minus_imag : plus_imag;
+    assign term_ack    = (s8_chip[3] ^ s8_chip[2]) ? minus_real : plus_real;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s9_done        <= 1'b0;
+            s9_done <= 1'b0;
+        end else begin
+            s9_done <= s8_done;
+        end
+    end
+
+    assign s9_enable = s8_done | ~rst_n;
+
+    rld_clock_gate u_s9_gate (
+        .clk         (clk),
+        .enable      (s9_enable),
+        .test_enable (test_mode),
+        .gated_clk   (s9_clk)
+    );
+
+    always_ff @(posedge s9_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s9_user        <= '0;
             s9_chip        <= '0;
             s9_interlace   <= '0;
@@ -331,24 +385,29 @@ module rld_weighting #(
             s9_drc         <= '0;
             s9_ack         <= '0;
         end else begin
-            s9_done <= s8_done;
-            if (s8_done) begin
-                s9_user        <= s8_user;
-                s9_chip        <= s8_chip;
-                s9_interlace   <= s8_interlace;
-                s9_term_data_i <= s8_chip[1] ? minus_real : plus_real;
-                s9_term_data_q <= s8_chip[1] ? minus_imag : plus_imag;
-                s9_term_rri    <= s8_chip[2] ? minus_real : plus_real;
-                s9_term_drc    <= s8_chip[3] ? minus_imag : plus_imag;
-                s9_term_ack    <= (s8_chip[3] ^ s8_chip[2]) ? minus_real : plus_real;
-                s9_data_i      <= data_i[s8_user];
-                s9_data_q      <= data_q[s8_user];
-                s9_rri         <= rri[s8_user];
-                s9_drc         <= drc[s8_user];
-                s9_ack         <= ack[s8_user];
-            end
+            s9_user        <= s8_user;
+            s9_chip        <= s8_chip;
+            s9_interlace   <= s8_interlace;
+            s9_term_data_i <= term_data_i;
+            s9_term_data_q <= term_data_q;
+            s9_term_rri    <= term_rri;
+            s9_term_drc    <= term_drc;
+            s9_term_ack    <= term_ack;
+            s9_data_i      <= data_i[s8_user];
+            s9_data_q      <= data_q[s8_user];
+            s9_rri         <= rri[s8_user];
+            s9_drc         <= drc[s8_user];
+            s9_ack         <= ack[s8_user];
         end
     end
+
+    s9_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        ((s8_done ? {s8_user, s8_chip, s8_interlace, term_data_i, term_data_q, term_rri, term_drc, term_ack,
+                     data_i[s8_user], data_q[s8_user], rri[s8_user], drc[s8_user], ack[s8_user]}
+                  : {s9_user, s9_chip, s9_interlace, s9_term_data_i, s9_term_data_q, s9_term_rri,
+                     s9_term_drc, s9_term_ack, s9_data_i, s9_data_q, s9_rri, s9_drc, s9_ack})
+         == {s9_user, s9_chip, s9_interlace, s9_term_data_i, s9_term_data_q, s9_term_rri,
+             s9_term_drc, s9_term_ack, s9_data_i, s9_data_q, s9_rri, s9_drc, s9_ack}) || s9_enable);
 
     // ------------------------------------------------------------------------
     // S10 per-user sums
@@ -372,11 +431,31 @@ module rld_weighting #(
     assign close_half   = s9_chip[9:0] == 10'd1023;
 
     for (genvar u = 0; u < 4; u++) begin : g_accumulator
-        logic update;
+        logic               update;
+        logic               sum_enable;
+        logic               gated_clk;
+        logic signed [17:0] next_data_i;
+        logic signed [17:0] next_data_q;
+        logic signed [19:0] next_rri;
+        logic signed [19:0] next_drc;
+        logic signed [25:0] next_ack;
 
-        assign update = s9_done && (s9_user == 2'(u));
+        assign update      = s9_done && (s9_user == 2'(u));
+        assign sum_enable  = user_start[u] | update | ~rst_n;
+        assign next_data_i = close_data ? '0 : sum_data_i;
+        assign next_data_q = close_data ? '0 : sum_data_q;
+        assign next_rri    = close_symbol ? '0 : sum_rri;
+        assign next_drc    = close_symbol ? '0 : sum_drc;
+        assign next_ack    = close_half ? '0 : sum_ack;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        rld_clock_gate u_sum_gate (
+            .clk         (clk),
+            .enable      (sum_enable),
+            .test_enable (test_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
             if (!rst_n) begin
                 data_i[u] <= '0;
                 data_q[u] <= '0;
@@ -389,22 +468,47 @@ module rld_weighting #(
                 rri[u]    <= '0;
                 drc[u]    <= '0;
                 ack[u]    <= '0;
-            end else if (update) begin
-                data_i[u] <= close_data ? '0 : sum_data_i;
-                data_q[u] <= close_data ? '0 : sum_data_q;
-                rri[u]    <= close_symbol ? '0 : sum_rri;
-                drc[u]    <= close_symbol ? '0 : sum_drc;
-                ack[u]    <= close_half ? '0 : sum_ack;
+            end else begin
+                data_i[u] <= next_data_i;
+                data_q[u] <= next_data_q;
+                rri[u]    <= next_rri;
+                drc[u]    <= next_drc;
+                ack[u]    <= next_ack;
             end
         end
+
+        sum_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+            ((user_start[u] ? 102'd0
+              : update ? {next_data_i, next_data_q, next_rri, next_drc, next_ack}
+              : {data_i[u], data_q[u], rri[u], drc[u], ack[u]})
+             == {data_i[u], data_q[u], rri[u], drc[u], ack[u]}) || sum_enable);
     end
 
     // ------------------------------------------------------------------------
     // Chip result
     // ------------------------------------------------------------------------
+    logic result_enable;
+    logic result_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_valid     <= 1'b0;
+            res_valid <= 1'b0;
+        end else begin
+            res_valid <= s9_done;
+        end
+    end
+
+    assign result_enable = s9_done | ~rst_n;
+
+    rld_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_enable),
+        .test_enable (test_mode),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             res_user      <= '0;
             res_chip      <= '0;
             res_interlace <= '0;
@@ -414,19 +518,22 @@ module rld_weighting #(
             res_drc       <= '0;
             res_ack       <= '0;
         end else begin
-            res_valid <= s9_done;
-            if (s9_done) begin
-                res_user      <= s9_user;
-                res_chip      <= s9_chip;
-                res_interlace <= s9_interlace;
-                res_data_i    <= sum_data_i;
-                res_data_q    <= sum_data_q;
-                res_rri       <= sum_rri;
-                res_drc       <= sum_drc;
-                res_ack       <= sum_ack;
-            end
+            res_user      <= s9_user;
+            res_chip      <= s9_chip;
+            res_interlace <= s9_interlace;
+            res_data_i    <= sum_data_i;
+            res_data_q    <= sum_data_q;
+            res_rri       <= sum_rri;
+            res_drc       <= sum_drc;
+            res_ack       <= sum_ack;
         end
     end
+
+    result_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+        ((s9_done ? {s9_user, s9_chip, s9_interlace, sum_data_i, sum_data_q, sum_rri, sum_drc, sum_ack}
+                  : {res_user, res_chip, res_interlace, res_data_i, res_data_q, res_rri, res_drc, res_ack})
+         == {res_user, res_chip, res_interlace, res_data_i, res_data_q, res_rri, res_drc, res_ack})
+        || result_enable);
 
     // ------------------------------------------------------------------------
     // Assertions
