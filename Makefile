@@ -103,7 +103,8 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
-	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test gate-test activity FORCE
+	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test gate-test gate-probe gate-equiv \
+	activity FORCE
 
 all: gds
 
@@ -413,6 +414,76 @@ gate-test:
 	echo "gate-test took $$(( $$(date +%s) - start )) s"; \
 	if [[ $$failed -ne 0 ]]; then echo "GATE TEST FAIL"; exit 1; fi; \
 	echo "GATE TEST PASS"
+
+# ----------------------------------------------------------------------------
+# Clock gates against release 1.2
+# ----------------------------------------------------------------------------
+# The bench of design.json drives the gated core and the release 1.2 core
+# side by side, and every port and gated register is compared at each falling
+# clk edge (tests/gating/gate_lockstep.sv). Modules are renamed new_rld_* and
+# old_rld_* so that both elaborate in one model.
+GATE_REFERENCE ?= 44cb7b1
+GATE_PROBE_DIR ?= build/gate_probe
+GATE_JOBS      ?= 4
+GATE_CHECKS    ?= --assert
+
+gate-probe:
+	rm -rf $(GATE_PROBE_DIR)
+	mkdir -p $(GATE_PROBE_DIR)/new $(GATE_PROBE_DIR)/old
+	for file in $(call design_list,d['files']); do \
+	    name=$$(basename $$file); \
+	    sed -E "s/\b(rld_[a-z_0-9]+)\b/new_\1/g" $(GATE_RTL)/$$name > $(GATE_PROBE_DIR)/new/$$name; \
+	    git show $(GATE_REFERENCE):$$file | sed -E "s/\b(rld_[a-z_0-9]+)\b/old_\1/g" > $(GATE_PROBE_DIR)/old/$$name; \
+	done
+	grep -q "^module new_rld_top" $(GATE_PROBE_DIR)/new/rld_top.sv
+	grep -q "^module old_rld_top" $(GATE_PROBE_DIR)/old/rld_top.sv
+	start=$$(date +%s); \
+	verilator --binary $(GATE_CHECKS) --timing -j $(GATE_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL --top-module $(call design_list,[d['bench']['top']]) -Mdir $(GATE_PROBE_DIR)/obj -o bench \
+	    $(GATE_PROBE_DIR)/new/*.sv $(GATE_PROBE_DIR)/old/*.sv tests/scan/sg13g2_slgcp_1.v \
+	    $(GATE_SRAMS) tests/gating/gate_lockstep.sv $(call design_list,d['bench']['files']) \
+	    > $(GATE_PROBE_DIR)/build.log 2>&1 || { tail -20 $(GATE_PROBE_DIR)/build.log; exit 1; }; \
+	failed=0; \
+	for run in $(call design_list,d['bench']['plusargs']); do \
+	    log=$(GATE_PROBE_DIR)/$${run#+test=}.log; \
+	    status=0; \
+	    timeout 600 $(GATE_PROBE_DIR)/obj/bench $$run +period_ns=9.2477 > $$log 2>&1 || status=$$?; \
+	    verdict=PASS; \
+	    if [[ $$status -ne 0 || "$$(grep -E "^BENCH " $$log | tail -1)" != "BENCH PASS" \
+	          || -z "$$(grep -E "^LOCKSTEP PASS" $$log)" ]]; then \
+	        verdict=FAIL; failed=1; grep -m 3 -E "LOCKSTEP|Assertion failed|%Error|BENCH FAIL" $$log || true; \
+	    fi; \
+	    printf "%-22s status %3s  %-44s %s\n" $${run#+test=} $$status "$$(grep -E "^LOCKSTEP" $$log | tail -1 | cut -c1-44)" $$verdict; \
+	done; \
+	echo "gate-probe took $$(( $$(date +%s) - start )) s"; \
+	if [[ $$failed -ne 0 ]]; then echo "GATE PROBE FAIL"; exit 1; fi; \
+	echo "GATE PROBE PASS"
+
+# Each changed unit against its release 1.2 source, every port in every
+# cycle from a zero start, with resets and the clock free (gate_equiv.sby)
+GATE_UNITS     ?= rld_code_gen rld_tracking rld_mac_port rld_scheduler rld_weighting rld_harq rld_decoder rld_regs
+GATE_EQUIV_DIR ?= build/gate_equiv
+
+gate-equiv:
+	rm -rf $(GATE_EQUIV_DIR)
+	failed=0; \
+	for unit in $(GATE_UNITS); do \
+	    dir=$(GATE_EQUIV_DIR)/$$unit; \
+	    mkdir -p $$dir/src; \
+	    git show $(GATE_REFERENCE):rtl/$$unit.sv | sed -E "s/\b$$unit\b/old_$$unit/g" > $$dir/src/old_$$unit.sv; \
+	    cp $(GATE_RTL)/$$unit.sv rtl/rld_clock_gate.sv rtl/rld_sync.sv tests/scan/sg13g2_slgcp_1.v $$dir/src/; \
+	    old_port="cd old_$$unit; add -input test_mode 1; cd .."; \
+	    grep -q "test_mode" $$dir/src/old_$$unit.sv && old_port=""; \
+	    sed -e "s/UNIT/$$unit/g" -e "s/^OLD_PORT$$/$$old_port/" tests/gating/gate_equiv.sby > $$dir/equiv.sby; \
+	    start=$$(date +%s); status=0; \
+	    (cd $$dir && sby -f equiv.sby > sby.log 2>&1) || status=$$?; \
+	    verdict=$$(grep -oE "DONE \(\w+" $$dir/sby.log | tail -1 | cut -c7-); \
+	    [[ $$status -eq 0 && "$$verdict" == PASS ]] || failed=1; \
+	    printf "%-14s %-8s %4s s  %s\n" $$unit "$${verdict:-NONE}" $$(( $$(date +%s) - start )) \
+	        "$$(grep -m 1 -oE "failed assertion .* at +step [0-9]+" $$dir/sby.log | sed 's/.*at /at /')"; \
+	done; \
+	if [[ $$failed -ne 0 ]]; then echo "GATE EQUIV FAIL"; exit 1; fi; \
+	echo "GATE EQUIV PASS"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
