@@ -727,3 +727,332 @@ S2 read and the new S1 path from ``s1_ctx`` through the decode to the 64
 select flops are therefore not measured. Scan mode was neither simulated
 nor proved, since the proof ties ``test_mode`` low, and 40 and 48 contexts
 were not run.
+
+7 Clock Gates of Release 1.3
+============================
+
+Release 1.3 puts 187 further clock gates in eight units, in front of the
+groups that the clock-gating section of the specification lists for the
+release. Each gate is an ``rld_clock_gate`` with ``test_enable`` tied to
+``test_mode``. Its enable is the load condition that the register had in
+release 1.2, ORed with the unit's reset (``rst_n`` low), and the register
+behind it loads on every edge of the gated clock with the hold multiplexer
+removed. The only enable without a reset term is that of ``core_rdata``,
+which has no reset. Next to each gate an assertion ``*_gate_open`` checks on
+the ungated clock that the register either keeps its value or has its gate
+open. The change was reviewed as the net difference from release 1.2
+(``44cb7b1``), with the cell model of ``sg13g2_slgcp_1`` that the bench uses.
+Its latch is open while ``CLK`` is low, as the kit's Liberty gives for a
+``latch_posedge_precontrol`` gate, so an enable that is high in the cycle
+before edge ``t`` passes edge ``t`` and no other.
+
+Elaborated with ``read_slang``, the design holds 327 gates (140 of release
+1.2), every one on ``clk`` with ``SCE`` on ``test_mode``. They serve 10,672
+register bits at RTL. The unit table of the clock-gating section gives
+10,669, because its S8, S9 and chip result row counts 363 flops where the RTL
+has 366 behind those three gates (47, 202 and 117). The other rows agree
+with the RTL. The difference may be flops that synthesis removes, which was
+not checked, since no synthesis was run.
+
+Two checks were written for the review, and both compare the change with
+release 1.2 rather than with a restated condition. The lockstep check
+(``make gate-probe``) runs the top-level testbench's twelve runs with a
+stand-in for ``rld_top`` that holds both the gated core and the release 1.2
+core, fed with the same inputs. At every falling ``clk`` edge it compares all
+ports and every gated register group, the finger-state entries and read
+selects included. Comparison pauses while ``test_mode`` is high and until
+the next core reset, and ``core_rdata`` until the next read. The
+equivalence check (``make gate-equiv``) builds for each changed unit a miter
+of the unit against its release 1.2 source. The clock, both resets and every
+input are free in every solver step, ``test_mode`` is tied low, and
+``clk2fflogic`` turns each flop and each gate latch into logic on the solver
+step, so the gate is modelled with its latch rather than as a flop enable.
+It proves every port equal in every cycle from a zero start, for any input
+sequence. An array read past its last element reads zero in both copies,
+as in the simulator. With free values there, the proof of ``rld_harq``
+fails on a false counterexample, a stream command of interlace 3 that reads
+``region_filled`` past region 11.
+
+The cases were worked through the cycles of the RTL, with the results
+below. A tap, start or access in cycle ``t`` is one whose condition is high
+between edges ``t-1`` and ``t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 32 20
+
+   * - Case
+     - Expected by the rule
+     - Result
+     - Shown by
+   * - Every changed unit, any input sequence, ``test_mode`` low
+     - Each port equal to release 1.2 in every cycle
+     - Met for all eight units (``rld_regs``, ``rld_code_gen``,
+       ``rld_scheduler``, ``rld_mac_port``, ``rld_tracking``,
+       ``rld_weighting``, ``rld_harq``, ``rld_decoder``)
+     - ``make gate-equiv``, 8 of 8 proved
+   * - The twelve bench runs, the whole core
+     - Ports, gated registers, finger-state entries and read selects equal
+       to release 1.2 in every cycle
+     - Met in 1,961,514 compared cycles
+     - ``make gate-probe``, ``make gate-test``
+   * - ``rst_n`` in mid-traffic, with ring accesses in flight, and an access
+       on each port in the first cycle after it (``rld_regs``,
+       ``rld_mac_port``, ``rld_harq``)
+     - Every gated register cleared from edge ``A+2``, and the first write,
+       command and stream after ``E+3`` as in release 1.2
+     - Met. The clear is asynchronous and also has its gate open in reset.
+       ``link_state`` and the request synchronizer, which no core reset
+       clears, stay on the ungated clock, and the access registers are
+       cleared as before. A request high at release still gets the error
+       acknowledge.
+     - ``core_reset`` under ``make gate-probe``, ``make gate-equiv`` (reset
+       free in every step)
+   * - Register behind a gate with a reset value other than zero
+       (``track_log2``, 4)
+     - 4 after every reset, also in a simulation that starts in reset and
+       sees no falling edge of ``rst_n``
+     - Met. Without the reset term in ``u_track_gate`` the register stays
+       0 from the first cycle in simulation. In silicon the asynchronous
+       clear acts without a clock edge, so the term matters to simulation
+       only.
+     - Bad copy below, ``make gate-probe`` and ``make gate-test`` fail in
+       all twelve runs
+   * - Stale value behind a closed gate after a reset or a start
+       (tracking accumulators, weighting sums, code state, ACK sums)
+     - Cleared wherever release 1.2 cleared it
+     - Met. The user's start is in the enable of every group that it
+       clears, and the clear keeps its priority in the always block.
+     - ``start_phase`` and ``tracking`` under ``make gate-probe``,
+       ``make gate-equiv``
+   * - ``ring_rst_n`` in mid-traffic and mid-frame, and the first frame
+       after it
+     - Core registers unchanged, except by an access that the core has
+       seen (Interface, section 6.5)
+     - Met. The ring domain has no new gate, and the access registers load
+       from the ring node's holding registers, which the ring reset keeps.
+     - ``ring_reset`` and ``ring_b2b`` under ``make gate-probe``
+   * - Enable high in the first cycle after the reset release
+     - The register loads at edge ``E+3`` as in release 1.2
+     - Met. ``rst_n`` rises just after edge ``E+2``, so in the low phase
+       before ``E+3`` the latch takes the load condition alone. The access
+       registers' condition can be high in reset, since ``link_state`` and
+       the request synchronizer are not reset, and the clear holds those
+       registers then, as in release 1.2.
+     - ``make gate-equiv``, ``core_reset`` under ``make gate-probe``
+   * - Load in the cycle that the enable rises, and back-to-back loads
+       (S8 on consecutive ``s7_valid``, the position pass, queue pushes)
+     - One load for each cycle with the condition high
+     - Met. A latch that stays high passes consecutive edges, and one that
+       rises in the low phase passes the next edge.
+     - ``make gate-equiv`` (latch modelled), ``workload`` and
+       ``backpressure`` under ``make gate-probe``
+   * - Two load conditions of one register (scheduler context: position
+       write and slip, H-ARQ region: slot completion and ARM taken, H-ARQ
+       slot: start, stop and slot begin, tracking: update and start)
+     - Every condition opens the gate
+     - Met. No ``if`` branch was lost. A copy without the slip term, and
+       one without the ARM term, fail.
+     - Bad copies below, ``make gate-equiv``
+   * - Enable read from a register behind its own gate (``u_arm_gate``,
+       whose enable reads ``arm_pending``)
+     - No lock-up, and no difference from release 1.2
+     - Met. ``arm_pending`` changes only with the gate open, and the reset
+       term opens the gate whatever a scan shift left in it. No other enable
+       reads its own group.
+     - ``make gate-equiv``, read from the RTL
+   * - Registers that loaded in every cycle
+     - Left on the ungated clock
+     - Met (``startup``, ``tap_count``, ``s8_done``, ``s9_done``,
+       ``res_valid``, ``ack_event``, ``user_word_ready``, the port handshake
+       flops)
+     - Read from the RTL, not run
+   * - Glitches on an enable
+     - GCLK free of glitches
+     - Met by the cell. Every enable comes from ``core_clk`` flops, except
+       that of ``u_soft_gate``, which also takes the ``soft_ready`` input
+       through ``fifo_pop``. Glitches in the high phase find the latch
+       closed, and in the low phase GCLK is low. The timing of the
+       ``soft_ready`` path into the gate was not checked.
+     - Read from the RTL, no timing run
+   * - Multiple drivers and widths
+     - Each register bit driven from one block
+     - Met. ``read_slang`` elaborates with no error, and Verilator's 35
+       ``MULTIDRIVEN`` warnings name arrays whose elements are each driven
+       from one generate block.
+     - Elaboration and ``make gate-test`` build logs
+   * - Scan shift, ``test_mode`` high
+     - All gates open, all flops shift
+     - Met in the RTL. All 327 gates have ``SCE`` on ``test_mode``.
+     - Elaborated netlist, the scan shift simulation was not run
+   * - The cycle in which ``test_mode`` falls
+     - No runt pulse, and the state after test mode as the Interface
+       states it
+     - No runt pulse when ``test_mode`` changes away from a rising edge,
+       since the latch is closed while ``CLK`` is high. With ``rst_n``
+       high the gated registers keep the values loaded in capture, where
+       release 1.2 held them (finding 2).
+     - ``test_mode`` under ``make gate-probe`` (LOCKSTEP NOTE, 63 group
+       differences in the 8 cycles up to the core reset, none after it)
+   * - One-cycle finger-state update and bypass, with the gated units that
+       feed it (starts, code bits, context enables) and read it
+       (weighting, tracking)
+     - The select and the S2 context agree, and every read returns the
+       entry of section 6.3
+     - Met. The lanes and the file are unchanged, ``user_start`` is not
+       gated, and the entries and read selects equal those of release 1.2
+       in every compared cycle. ``read_select`` held in all twelve runs.
+     - ``make gate-probe``, ``make gate-test``
+   * - 40 or 48 contexts
+     - As at 32
+     - Not run. ``LAST_REG`` of ``rld_regs`` then takes a third offset
+       register, read from the RTL only.
+     - Read from the RTL, not run
+
+Each check was seen to fail on changed copies of the RTL, made in the build
+folder and passed as ``GATE_RTL``, with the results below. The lockstep
+check compiles the RTL assertions by default, and those copies that tripped
+an assertion first were also run with ``GATE_CHECKS=--no-assert``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Change to the gated RTL
+     - ``make gate-test``
+     - ``make gate-probe``
+     - ``make gate-equiv``
+   * - Tracking accumulator gate of context 5 without the update term
+     - Fails 9 of 12 runs (``accumulator_gate_open``)
+     - Fails 9 of 12. Without assertions the same 9 fail on the lockstep
+       (accumulator 5, first at cycle 8,604), and 8 of them end in
+       ``BENCH PASS``.
+     - Fails, counterexample at step 7
+   * - Scheduler context gate without the slip term
+     - Fails 3 of 12 (``context_gate_open``)
+     - Fails 3 of 12, also without assertions (slips, first at cycle
+       11,817)
+     - Fails on the 1,200 s time-out, undecided
+   * - ``u_track_gate`` without the reset term
+     - Fails 12 of 12
+     - Fails 12 of 12 (``track_log2`` 0 from cycle 1)
+     - Passes (54 s), since the asynchronous clear needs no clock edge in
+       the proof
+   * - S9 gate enabled by ``s7_valid`` and ``s7_last``, a stage early
+     - Fails 9 of 12
+     - Fails 9 of 12 (S9 registers, first at cycle 8,332 of ``ack_align``)
+     - Fails, counterexample at step 11
+   * - MAC port entry gates opened by a push into a full queue
+     - Fails 1 of 12 (``backpressure``, ``BENCH FAIL``)
+     - Fails 1 of 12 (result queue, first at cycle 17,583)
+     - Fails, counterexample at step 13
+   * - H-ARQ region gate without the ARM-taken term
+     - Fails 5 of 12 (``region_gate_open``)
+     - Fails 5 of 12. Without assertions the same 5 fail on the lockstep
+       (region state, first at cycle 8,739), and 4 of them end in
+       ``BENCH PASS``.
+     - Fails, counterexample at step 23
+   * - ACK-sum gate of each user opened by every user's ACK close
+     - Passes 12 of 12
+     - Fails 9 of 12 (ACK sums, first at cycle 8,952)
+     - Passes (47 s), since a sum loaded by another user's close is
+       reloaded before ``ack_bit`` is read
+   * - Code state gate without the start term
+     - Fails 9 of 12 (``state_gate_open``)
+     - Fails 9 of 12, also without assertions (code generator outputs,
+       first at cycle 6,648)
+     - Fails, counterexample at step 1
+
+The equivalence check compares ports only. A register that differs from
+release 1.2 without reaching a port in any cycle, such as the ACK sums of
+the copy above, passes it, and only the lockstep check finds it. The
+lockstep check in turn sees only what the twelve runs reach.
+
+The findings of this review are listed below. No fault of the function was
+found. Neither finding is a margin of a budget, and both are rated minor
+because no result of the block is wrong in a legal case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Each ``*_gate_open`` assertion compares the register with the load
+       condition written out again, and the enable is that condition ORed
+       with the reset, so with the committed RTL every one holds by
+       construction. Those of ``rld_code_gen``, of the H-ARQ arm, region
+       and word gates and of the ``rld_regs`` read registers reduce to
+       ``!c || (c | ~rst_n)``. They fail when an enable is edited apart from
+       its assertion, but not when a condition is wrong in both, nor when a
+       gate opens too often. The copy whose ACK-sum gates open on every
+       user's ACK close passes all twelve runs of ``make gate-test``.
+     - Minor
+     - None in the RTL. ``make gate-probe`` and ``make gate-equiv`` compare
+       with release 1.2 instead of with a restated condition.
+     - ``make gate-probe``, ``make gate-equiv``
+   * - 2
+     - The Interface, section 8, lets ``test_mode`` fall once ``rst_n`` has
+       held its level for three edges, with ``rst_n`` high, and says
+       nothing of the state afterwards. In capture every gate is open, so
+       the newly gated flops, among them the access, ACK threshold,
+       tracking and user registers, take their D input in every cycle,
+       where release 1.2 held them. In the ``test_mode`` run, 63 compared
+       register groups differed from release 1.2 in the 8 cycles between
+       the fall of ``test_mode`` and the core reset that the run then
+       applies. Release 1.2 already lost its finger-state entries and
+       decoder bins this way.
+     - Minor
+     - Open. The Interface, section 8, should require a core reset after
+       ``test_mode`` falls and a new configuration before functional use.
+     - ``test_mode`` under ``make gate-probe`` (LOCKSTEP NOTE line)
+
+The checks below were run on the RTL of the change, with at most four
+threads on a machine busy with other work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 10 36
+
+   * - Check
+     - Command
+     - Time
+     - Result
+   * - Bench with RTL assertions
+     - ``make gate-test``
+     - 43 s
+     - ``GATE TEST PASS``, 12 of 12 runs
+   * - Lockstep against release 1.2
+     - ``make gate-probe``
+     - 77 to 93 s
+     - ``GATE PROBE PASS``. Each of the 12 runs ends in ``BENCH PASS`` and
+       ``LOCKSTEP PASS``, 1,961,514 cycles compared in all.
+   * - Unit equivalence
+     - ``make gate-equiv``
+     - 176 s
+     - ``GATE EQUIV PASS``, 8 of 8 units proved (``rld_code_gen`` 1 s,
+       ``rld_tracking`` 10 s, ``rld_mac_port`` 4 s, ``rld_scheduler``
+       34 s, ``rld_weighting`` 22 s, ``rld_harq`` 20 s, ``rld_decoder``
+       42 s, ``rld_regs`` 43 s)
+   * - Four-state simulation
+     - ``scripts/four_state_sim rtl build/xprop``
+     - 2 s
+     - ``XPROP PASS``, no unknown control output (419 core and 75 ring
+       edges each)
+   * - Sign-off groups
+     - ``signoff run signoff/rld.toml -j 2 --only design,bench``
+     - 45 s
+     - ``SIGNOFF PARTIAL``, as the other groups were not asked for. Both
+       groups pass (design 14 of 14, bench 16 of 16), with
+       ``bench_tap_chips_per_chip`` 96 and ``bench_ack_latency_cycles`` 26.
+
+No synthesis, placement, clock tree, timing or power run was made for this
+review. The saving of the new gates, the setup of each enable at its gate,
+the ``soft_ready`` path into ``u_soft_gate`` and the spread of the larger
+gated population in the tree are therefore not measured. Scan shift was
+read from the RTL and not simulated, the equivalence proof ties
+``test_mode`` low, and 40 and 48 contexts were not run.
