@@ -90,6 +90,37 @@ estimate_parasitics -global_routing
 print_clock_tree_figures grt
 print_corner_slacks grt
 
+# SRAM clock lead on the routes, beside the worst hold slack at each
+# macro's inputs, which the lead is there to give
+foreach corner $analysis_corners {
+    set mean($corner) [mean_clock_arrival core_clk $corner]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set leads {}
+    set hold {}
+    set hold_pin {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        set pin "[$inst getName]/$name"
+        if {$name in $sram_clock_pins} {
+            if {![llength $leads]} {
+                set arrival [clock_arrival_at $pin core_clk]
+                set leads [lmap corner $analysis_corners {expr {$mean($corner) - [dict get $arrival $corner]}}]
+            }
+            continue
+        }
+        set slack [get_property [sta::find_pin $pin] slack_min]
+        if {[string is double -strict $slack] && ($hold eq "" || $slack < $hold)} {
+            set hold $slack
+            set hold_pin $name
+        }
+    }
+    puts [format "grt: SRAM clock %-16s lead %s ns (%s), worst input hold %.3f ns at %s" [$inst getName] \
+        [join [lmap lead $leads {format %.3f $lead}] " / "] [join $analysis_corners " / "] $hold $hold_pin]
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
