@@ -492,7 +492,7 @@ ci-function:
 	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	--out build/signoff/ci_function
 
-ci: ci-function place check early rf-equiv rf-test
+ci: ci-function place check early rf-equiv rf-test gate-test gate-probe gate-equiv
 
 clean:
 	rm -rf $(BUILD)
