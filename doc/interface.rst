@@ -546,7 +546,9 @@ of two cycles. Because the clock gates are open, ``txbus_out_data`` then
 follows ``txbus_in_data`` in every cycle and is defined only while
 ``txbus_out_valid`` is high. ``test_mode`` is changed only after ``rst_n`` has
 held its level for at least three ``clk`` edges, so that the bypass never
-changes the reset state.
+changes the reset state. The registers hold no configuration or state across
+test: after ``test_mode`` falls the core is reset through ``rst_n`` and every
+register is written again before traffic resumes.
 
 9 Concurrent Requests
 =====================

@@ -1097,7 +1097,22 @@ that the register's next value under the old load condition equals its
 present value or the enable is high (``*_gate_open``). ``make gate-test``
 runs the testbench's twelve runs with the assertions active. With the
 enable of one tracking accumulator ANDed with a data bit, nine of the twelve
-runs failed on ``accumulator_gate_open``.
+runs failed on ``accumulator_gate_open``. The assertion restates the
+condition that the enable is made of, so it catches an enable changed without
+it, not a condition that is wrong in both places or a gate that opens too
+often. Two checks therefore compare the gated RTL with release 1.2 itself.
+``make gate-equiv`` proves each of the eight changed units equal to its
+release 1.2 source at every port in every cycle, with the gate modelled by
+its latch and ``test_mode`` low. ``make gate-probe`` runs the twelve runs with
+both cores side by side and compares the ports and every gated register at
+each falling edge of ``clk``. Both fail on a copy with a wrong enable in any
+of the eight units (section 7 of the Design Review Record).
+
+In capture and shift every gate is open, so a gated register takes its D
+input on every edge, where release 1.2 held some of these registers. After
+``test_mode`` falls the block must therefore be reset (``rst_n``) and
+configured again before use, as after a scan test of release 1.2, whose
+finger-state entries and decoder bins were already overwritten in shift.
 
 The gated groups are listed below. Gates marked 1.2 were in release 1.2, the
 others are the groups that section 13.3 selects.
