@@ -53,7 +53,6 @@ set block [ord::get_db_block]
 # clock nets are not its to buffer.
 set eco_clock_sink_max_slew 0.150
 set eco_clock_sizes         {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set eco_clock_copy_reach    100
 
 # Register clock pins over that slew, SRAM clock pins apart (their lead
 # is set at the tree and they are reported, not rebuffered), by net
@@ -90,59 +89,23 @@ proc print_clock_sink_slews {stage} {
     return $count
 }
 
-# A leaf net with register clock pins over the limit is mended at its
-# own depth, so that its registers stay the same number of cells from the
-# clock pin: a leaf buffer takes the next size, and a clock gate, or a leaf
-# buffer already at the largest size, gets a copy that takes the half of
-# the registers furthest from it. A cell below the leaf driver would add a
-# stage (release 1.2: three pass-through flops behind such a buffer came
-# 0.29 ns after the register mean and set the spread). The copy hangs on
-# the driver's own parent net, which the tree leaves one place free, or,
-# where that net is full, on the nearest other net that feeds leaf drivers
-# and has room within eco_clock_copy_reach (um), since every such net
-# stands at the same depth. In a trial that forced copies on a tree without
-# free places, a reach of 200 um put registers up to 0.22 ns after the
-# latest one before the repair, and no reach up to 0.9 ns.
-proc clock_input_pin {inst} {
-    return [$inst findITerm [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-
-proc clock_load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
-            incr count
-        }
-    }
-    return $count
-}
-
+# A leaf net with register clock pins over the limit is mended at its own
+# depth: a leaf buffer takes the next size. A cell below the leaf driver
+# would add a stage (release 1.2: three pass-through flops behind such a
+# buffer came 0.29 ns after the register mean and set the spread). A clock
+# gate has one size, so its net is reported and left. Copies of the leaf
+# driver on a net of the same depth stopped this stage with EST-0104
+# (inconsistent parasitics state) in repair_design, whose extracted nets
+# had lost and gained pins (run 019). The gates' nets left over the limit
+# are within sign-off's: on run 019's routed database before the ECO, with
+# 1,273 clock pins over 0.150 ns at the slow corner, no register clock pin
+# read more than 0.120 ns at the typical corner, where sign-off allows 150 ps.
 proc repair_clock_sinks {} {
-    global eco_clock_sizes eco_clock_copy_reach eco_round max_fanout
+    global eco_clock_sizes
     set block [ord::get_db_block]
-    set reach [expr {$eco_clock_copy_reach * [$block getDbUnitsPerMicron]}]
     set resized 0
-    set copies 0
     set left 0
-    set misses [clock_sink_slew_misses]
-    if {![dict size $misses]} {
-        return 0
-    }
-
-    # Nets that feed leaf drivers: {net {x y loads}}
-    set feeds {}
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set feed [[clock_input_pin [$driver getInst]] getNet]
-        if {$feed eq "NULL" || [dict exists $feeds $feed] || [$feed getFirstOutput] eq "NULL"} continue
-        lassign [[[$feed getFirstOutput] getInst] getLocation] x y
-        dict set feeds $feed [list $x $y [clock_load_count $feed]]
-    }
-
-    dict for {key pins} $misses {
+    dict for {key pins} [clock_sink_slew_misses] {
         lassign $key net_name macro
         if {$macro} continue
         set net [$block findNet $net_name]
@@ -156,78 +119,11 @@ proc repair_clock_sinks {} {
             incr resized
             continue
         }
-
-        # Registers ordered by distance from the driver, the far half moved
-        lassign [$driver getLocation] driver_x driver_y
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::antenna_cell} continue
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
-        }
-        if {[llength $loads] < 2} {
-            puts "eco: $net_name left over the clock slew, its one register cannot be split off"
-            incr left
-            continue
-        }
-        set loads [lsort -integer -index 0 $loads]
-        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-        set sum_x 0
-        set sum_y 0
-        foreach load $moved {
-            incr sum_x [lindex $load 1]
-            incr sum_y [lindex $load 2]
-        }
-        set copy_x [expr {$sum_x / [llength $moved]}]
-        set copy_y [expr {$sum_y / [llength $moved]}]
-        set parent [[clock_input_pin $driver] getNet]
-        if {![dict exists $feeds $parent] || [lindex [dict get $feeds $parent] 2] >= $max_fanout} {
-            set parent {}
-            set nearest {}
-            dict for {feed entry} $feeds {
-                lassign $entry x y count
-                set distance [expr {abs($x - $copy_x) + abs($y - $copy_y)}]
-                if {$count < $max_fanout && $distance <= $reach && ($nearest eq "" || $distance < $nearest)} {
-                    set parent $feed
-                    set nearest $distance
-                }
-            }
-        }
-        if {$parent eq ""} {
-            puts "eco: $net_name left over the clock slew, no net of its depth within reach has room for a copy"
-            incr left
-            continue
-        }
-        dict set feeds $parent [lreplace [dict get $feeds $parent] 2 2 [expr {[lindex [dict get $feeds $parent] 2] + 1}]]
-
-        set name eco${eco_round}_clock_copy$copies
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        $copy setLocation $copy_x $copy_y
-        $copy setPlacementStatus PLACED
-        if {[$driver getGroup] ne "NULL"} {
-            [$driver getGroup] addInst $copy
-        }
-        foreach iterm [$driver getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-        [clock_input_pin $copy] disconnect
-        [clock_input_pin $copy] connect $parent
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm [expr {[string match sg13g2_*lgcp* $master] ? "GCLK" : "X"}]] connect $copy_net
-        foreach load $moved {
-            set iterm [lindex $load 3]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        # The leaf net keeps its driver but loses pins, so its routes go too
-        lappend ::eco_split_nets $net
-        puts "eco: $name copies [$driver getName] on [$parent getName] for [llength $moved] of the clock pins of $net_name"
-        incr copies
+        puts "eco: $net_name left over the clock slew, its driver has no larger size"
+        incr left
     }
-    puts "eco: clock pins mended at the leaf, $resized drivers resized, $copies copies, $left nets left"
-    return [expr {$resized + $copies}]
+    puts "eco: clock pins mended at the leaf, $resized drivers resized, $left nets left"
+    return $resized
 }
 
 # Sum of the negative slack of setup and hold over every corner (ns)
@@ -302,14 +198,9 @@ proc eco_snapshot {} {
     return $cells
 }
 
-# Nets on any pin of a cell that is new, resized or moved, and the leaf
-# nets split by repair_clock_sinks
-set ::eco_split_nets {}
+# Nets on any pin of a cell that is new, resized or moved
 proc eco_changed_nets {before} {
     set nets {}
-    foreach net $::eco_split_nets {
-        dict set nets [$net getName] $net
-    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         lassign [$inst getLocation] x y
@@ -342,8 +233,8 @@ while {[eco_misses] && $round < $eco_max_rounds} {
     estimate_parasitics -placement
     read_corner_spefs $spef_tag
     print_corner_slacks eco-reread
-    repair_clock_sinks
     repair_design
+    repair_clock_sinks
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
