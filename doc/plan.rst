@@ -801,6 +801,15 @@ Slow    2.387               1.404 to 1.616  0.771 to 0.983  0.84
 Fast    1.053               0.672 to 0.741  0.312 to 0.381  0.35
 ======  ==================  ==============  ==============  ===========
 
+In run 019's build of the gated RTL (not a release) the same scripts give a
+register mean of 2.454 ns and SRAM pins at 1.284 to 1.519 ns at the slow
+corner, a lead of 0.935 to 1.170 ns, and 1.082 ns and 0.620 to 0.692 ns at
+the fast corner, a lead of 0.390 to 0.462 ns. There the built lead is at
+least the lead derived above at both corners, with the worst hold slack at
+an SRAM input +0.193 ns at the fast corner (``u_harq0.u_sram/A_DIN[63]``).
+The pads are still set on the tree stage's estimates, so the agreement was
+not designed.
+
 The worst slacks at the SRAM pins are listed below, printed by
 ``scripts/plan_figures.tcl`` (``CORNER=slow`` and ``CORNER=fast``) on the
 same database. The read rows time the path from the clock through ``A_DOUT``
@@ -991,24 +1000,29 @@ the ring node, is left to the tree builder.
 The network is derived from the register distribution and the gates' fanout
 as follows. Liberty's fanout limit of 8 binds every level.
 
-* Leaf drivers. The 8,701 ungated registers are clustered by position, at
+* Leaf drivers. The 2,979 ungated registers are clustered by position, at
   most 8 within a half perimeter of 150 um, each cluster behind an
-  sg13g2_buf_4: at least 1,088 leaf buffers. The 4,947 gated registers sit
-  behind 140 clock gates, and each gate is cloned for every cluster of at
-  most 3 of its registers within a half perimeter of 80 um, so that the
-  gate itself is the leaf driver: at least 1,649 gates and clones. The gate
-  (sg13g2_slgcp_1, one size only) is weaker than the buffer on the same
-  load, hence its smaller cluster: with 5 registers within 150 um, the
-  clock pins behind the gates read 0.155 to 0.222 ns at the slow corner
-  once extracted, over the 0.150 ns that the flow holds there for the
-  typical corner's 150 ps, and the wire of such a net outweighs its five
-  clock pins. With 3 within 80 um the net's wire is about half as long and
-  its pins three fifths, so the slew at these pins is expected under
-  0.150 ns without buffers below the gates. Gated and ungated registers so
-  stand at the same depth.
+  sg13g2_buf_4: at least 373 leaf buffers. The 10,669 gated registers sit
+  behind 327 clock gates (section 13.2), and each gate is cloned for every
+  cluster of at most 3 of its registers within a half perimeter of 80 um,
+  so that the gate itself is the leaf driver: at least 3,557 gates and
+  clones. The gate (sg13g2_slgcp_1, one size only) is weaker than the
+  buffer on the same load, hence its smaller cluster: with 5 registers
+  within 150 um, the clock pins behind the gates read 0.155 to 0.222 ns at
+  the slow corner once extracted, over the 0.150 ns that the flow holds
+  there for the typical corner's 150 ps, and the wire of such a net
+  outweighs its five clock pins. With 3 within 80 um the net's wire is
+  about half as long and its pins three fifths, so the slew at these pins
+  is expected under 0.150 ns without buffers below the gates. Gated and
+  ungated registers so stand at the same depth. Where a register clock pin
+  still comes out over 0.150 ns at the slow corner once routed, the ECO
+  mends the net at the leaf driver's depth: a leaf buffer takes the next
+  size, and a gate or a leaf buffer at the largest size gets a copy that
+  takes the far half of its registers, on a net that feeds leaf drivers.
+  No cell is put below a leaf driver.
 * Bottom buffers. The leaf drivers are clustered again, at most 8 within
-  250 um, behind an sg13g2_buf_8: at least 343 bottom buffers (about 450
-  with the clusters that the span splits). The span
+  250 um, behind an sg13g2_buf_8: at least 615 bottom buffers (more with
+  the clusters that the span splits). The span
   keeps a bottom net from reaching across an SRAM: the H-ARQ capture flops
   stand in the channel rows between the SRAM pairs.
 * Upper levels. The bottom buffers are cut into compact parts, up to 8 a
@@ -1019,13 +1033,13 @@ as follows. Liberty's fanout limit of 8 binds every level.
   (cut at the median count, one lowest-level net spanned both sides of the
   west window SRAMs, 254 x 499 um, and a port register behind it came
   0.52 ns after the register mean at the slow corner). A part is cut into
-  as many parts as hold it at 85% of the next level's capacity. With about
-  450 bottom buffers that is 8 parts of at most 64, then about 60 parts of
-  at most 8: a top buffer and two levels of
-  sg13g2_buf_16, each at the centroid of its part. Every link of a level
-  gets the same number of repeaters (sg13g2_buf_16), enough that no segment
-  exceeds 700 um: the top's links to the eighths of the core reach about
-  1,700 um (two repeaters), the next level's about 800 um (one).
+  as many parts as hold it at 85% of the next level's capacity. The 658
+  bottom buffers of the release build are more than 8 parts of 64 hold, so
+  the top takes 2 parts, then 12, then 88 parts of at most 8: a top buffer
+  and three levels of sg13g2_buf_16, each at the centroid of its part.
+  Every link of a level gets the same number of repeaters (sg13g2_buf_16),
+  enough that no segment exceeds 700 um: the links of the three levels
+  reach at most 1,185, 1,038 and 773 um, one repeater each.
 * Trunk. The ``clk`` pin stands in the middle of the south edge, about
   1,600 um from the top buffer at the registers' centroid: a root buffer at
   the pin and two repeaters.
@@ -1035,11 +1049,11 @@ The network aims at a mean insertion of at most 3.0 ns over all
 spread (latest less earliest arrival) of at most 0.5 ns, with 0.4 ns the
 aim; ``scripts/check_layout_targets.tcl`` judges both once a tree exists.
 
-Every register is so 11 cells from the pin: root, two trunk repeaters, top,
-two repeaters, first level, one repeater, second level, bottom buffer and
-leaf driver. At about 0.2 ns a stage at the slow corner (a loaded
+Every register is so 12 cells from the pin: root, two trunk repeaters, top,
+and a repeater and a node at each of the three levels below it, bottom
+buffer and leaf driver. At about 0.2 ns a stage at the slow corner (a loaded
 sg13g2_buf_16 with up to 700 um of wire, estimated with the flow's wire
-model), the insertion is about 2.3 ns. The buffers keep the size of their
+model), the insertion is about 2.5 ns. The buffers keep the size of their
 level.
 
 The SRAM clock pins get four branches of their own from the root, one for
@@ -1053,15 +1067,27 @@ pairs take pad buffers on their own branch until they lead by at most
 1.05 ns. The register mean is so set by the farthest SRAM pair, at about
 2.7 to 2.8 ns, under the 3.0 ns aimed at.
 
-In the release build the tree stage makes 1,175 leaf buffers, 1,829 gated leaf drivers (140 gates and 1,689 copies), 445 bottom buffers, 67 buffers and 74 repeaters in three levels above them (58 links at the second level, one repeater each; 8 at the first, two each) and a trunk of two repeaters with two pads, against the
-least counts derived above. With that stage's placement estimates the SRAM
-pairs lead the register mean by 0.928 to 0.986 ns at the slow corner and 0.348 to 0.467 ns at the fast corner. With those estimates the registers arrived at 2.485 to 3.086 ns at the slow corner (mean 2.774 ns, about 2.7 to 2.8 derived). On the final database ``scripts/check_layout_targets.tcl`` gives the figures below (late derate, final extraction). The mean meets the 3.0 ns aim; the spread misses 0.5 ns by 0.017 ns, with three west pass-through flops behind a clock-pin buffer of the ECO latest (2.679 ns) and the ``u_harq3`` capture flops next (2.63 ns); the SRAM lead, set on the estimates, comes out under the 0.84 ns of section 11.2 (section 11.2's table).
+Release 1.2's network, on 140 gates, is in run 018's record. In run 019's
+build of the gated RTL (``4b93f0a``, not a release) the tree stage makes 506
+leaf buffers, 4,409 gated leaf drivers (327 gates and 4,082 copies), 658
+bottom buffers, 103 buffers and 102 repeaters in four levels above them and
+a trunk of two repeaters, against the least counts derived above. With that
+stage's placement estimates the SRAM pairs lead the register mean by 0.931
+to 1.023 ns at the slow corner and 0.338 to 0.479 ns at the fast corner, and
+the registers arrive at 2.510 to 3.073 ns at the slow corner (mean
+2.740 ns). On the final database ``scripts/check_layout_targets.tcl`` gives
+the figures below (late derate, final extraction). The mean meets the
+3.0 ns aim and the spread misses 0.5 ns. The latest registers stand behind
+gate copies whose clock pins read 0.15 to 0.17 ns of slew at the slow corner
+(``u_scheduler`` context positions and pass registers, ``u_weighting`` user
+sums, 2.93 to 2.95 ns), and no cell was added below a leaf driver after the
+tree stage.
 
 ============  ======  =========  ========  =========  ========  ===========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
 ============  ======  =========  ========  =========  ========  ===========
-``core_clk``  Slow    13,648     2.162     2.387      2.679     0.517
-``core_clk``  Fast    13,648     0.953     1.053      1.201     0.248
+``core_clk``  Slow    13,648     2.137     2.454      2.953     0.816
+``core_clk``  Fast    13,648     0.964     1.082      1.381     0.417
 ============  ======  =========  ========  =========  ========  ===========
 
 13 Scan and Clock Gating
@@ -1206,6 +1232,16 @@ The thirteen groups to gate hold 5,741 flops, and their derived saving is
 sequential, and the rest is leaf and bottom drivers, less the gate copies,
 which it counts in the clock network. The six groups under the bar would
 add 1.63 mW together.
+
+Built (run 019), the gates took 22.25 mW from the sequential power (41.68
+to 19.43 mW) and the total came to 59.53 mW, but the clock network grew
+from 28.68 to 31.32 mW. The derivation counted the gate copies and left the
+levels above the leaves as they were, whereas the 4,409 copies (7.85 mW,
+nearly all of it internal power with the clock running) need 663
+sg13g2_buf_8 below the upper levels (11.67 mW, against 7.90 mW) and a
+fourth upper level. Run on run 019's RTL, final database and power check,
+``make activity`` finds no gated group clocked in more than a few cycles
+beyond those in which it loads.
 
 Another 2,565 ``core_clk`` flops hold in most cycles but have no load
 condition in the RTL, and their hold cycles cost 9.13 mW. The largest are

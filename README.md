@@ -18,7 +18,33 @@ the pass-through stages at their pins.*
 
 ## Status
 
-**Release 1.2** (tag `v1.2`; views committed at `398ae4d`, built from
+**Head (not released).** The RTL now has clock gates on the thirteen
+register groups that hold in most cycles (327 gates over 10,669 of the
+13,806 flops; specification, section 13), chosen from the workload run's
+register activity on a rebuild of release 1.2. The bench passes bit-exact
+(16 of 16, 96 tap-chips a chip), coverage and mutants pass in CI, and the
+gated units are proved equal to release 1.2 at their ports (`make
+gate-equiv`). One build of it reached the final database (run 019,
+[runs/019_clock_gates.rst](runs/019_clock_gates.rst); RTL `4b93f0a`, flow
+`efce78b`), with these figures from `signoff run --only
+power,slack,clocks,electrical,parasitics` and the own checks:
+
+| Figure | Release 1.2 (run 018) | Head (run 019) | Aim |
+|---|---|---|---|
+| Total power (sign-off) | 78.73 mW | 59.53 mW (-24.4%) | at most 74.8 mW: met |
+| Sequential power | 41.68 mW | 19.43 mW | |
+| Clock-network power | 28.68 mW | 31.32 mW | at most 26.7 mW: **missed** |
+| core_clk mean / spread, slow, late derate | 2.387 / 0.517 ns | 2.454 / 0.816 ns | 3.0 / 0.5 ns: spread **missed** |
+| Setup slow / hold fast (sign-off) | +0.469 / +0.084 ns | +0.425 / +0.024 ns | +0.30 / +0.05 ns: hold **missed** |
+| Utilization | 51.76% | 51.77% | at most 53% |
+| `parasitics` | pass | **fails** on one net (`net24418`) | pass |
+
+No full sign-off run, views or release were made of the head. The committed
+views, `runs/signoff.csv` and the sections of the specification and the
+integration notes that give built figures (other than sections 12.4 and
+13) are release 1.2's.
+
+**Release 1.2** (release commit `398ae4d`, its views built from
 `e3be5b0`) is signed off from an empty build folder. Two clean clones of
 `e3be5b0`, built side by side on one machine with `make views THREADS=8`
 from empty build folders, gave the same output at every stage and the same
@@ -82,10 +108,10 @@ corner.
 | DRC, LVS | clean | both pass (drc 3 of 3 items, the kit's deck, density not checked; lvs 11 of 11) | `signoff`, drc and lvs |
 | Views rebuilt | committed views equal a rebuild | LEF and both Liberty views equal (3 of 3 items) | `signoff`, rebuilt |
 
-Release 1.1 (tag `v1.1`, `deb6625`) was signed off only in the build that
+Release 1.1 (`deb6625`) was signed off only in the build that
 made its views: a clean rebuild of it on another machine of the same kind
-failed `rebuilt` on both Liberty views (run 016). Release 1.0 (tag `v1.0`,
-`eabfa15`) was rebuilt from a clean checkout to its views (run 014).
+failed `rebuilt` on both Liberty views (run 016). Release 1.0
+(`eabfa15`) was rebuilt from a clean checkout to its views (run 014).
 Their records are in `runs/`.
 
 ### Outline for 53% utilization
@@ -110,11 +136,15 @@ Closed:
 - Specification, interface, integration notes and review record; every
   review finding has its test or run, named in
   [doc/design_review.rst](doc/design_review.rst). The integration notes
-  and the specification describe release 1.2 alone, with figures from run
-  018's build and sign-off run.
+  describe release 1.2 alone, with figures from run 018's build and sign-off
+  run; the specification does too, except sections 12.4 and 13, which
+  describe the clock gates of the head and give run 019's figures.
 - RTL of every unit at full size; reference model, vector generator and
   the self-checking testbench, passing bit-exact; coverage and mutants are
-  in CI. The RTL, constraints, outline and pins are release 1.1's.
+  in CI. The constraints, outline and pins are release 1.1's; the RTL has
+  release 1.3's clock gates (section 13 of the specification), reviewed in
+  section 7 of the review record, with `make gate-test`, `make gate-probe`
+  and `make gate-equiv` in CI.
 - Constraints for the `func` and `shift` modes; the flow from synthesis to
   GDS in scripted stages, each saving its database; the hand-off views,
   each timing view written in an OpenROAD session of its own.
@@ -135,6 +165,20 @@ Closed:
   the sign-off run +0.469 and +0.084 ns (within 0.002 ns).
 
 Open:
+- The head (run 019) is not signed off: no full sign-off run, no views.
+  Its sign-off `parasitics` check fails on one net (`net24418`, a placement
+  buffer's net to `u_harq1.u_sram/A_DIN[20]`, partial parasitics at every
+  corner), not traced; fast hold is +0.024 ns (aim +0.05) after the ECO
+  dropped its only round (setup -0.180 ns after rerouting 686 nets).
+- With the clock gates the clock network takes 31.32 mW (run 019): 4,409
+  gate copies (7.85 mW) and the 663 sg13g2_buf_8 that feed their clock
+  pins (11.67 mW) cost more than the 670 leaf buffers they replaced. The
+  specification's derivation (section 13.3) left the bottom and upper
+  levels out. A tree sized by load cut the tree stage's estimate by
+  2.1 mW on release 1.2's placement but widened the spread at global route
+  (1.048 ns against 0.871 on run 019's placement), and was not kept.
+- The core_clk spread is 0.816 ns in run 019, set by gate copies with
+  long leaf nets (0.15 to 0.17 ns of clock slew at the slow corner).
 - Clock-network power is 28.68 mW in the sign-off power check, 19.4% below
   release 1.1's 35.56 mW, against the release aim of at least 25% (at most
   26.7 mW); listed in `signoff/pending` as a project row. By the power
@@ -167,7 +211,7 @@ Open:
   in [runs/README.md](runs/README.md). The reset value of the finger-state
   file's read selects reaches no lane output, so only the file's
   `read_select` assertion guards it (design review, section 6.1).
-- `make ci` took 25 min 6 s (`.ci/run` on a clean clone of `401f66f`, with an empty HOME and a sign-off run beside it; 20 min 7 s on `deb6625` with nothing else running), against the aim of 20 min.
+- `make -j3 ci` took 1,402 s (23 min 22 s) on a clean clone of `19dadff` with a build's detailed route running beside it, against the aim of 20 min; its placement alone took 1,061 s. It was not timed on an idle machine.
 
 ## Tools
 
@@ -180,7 +224,11 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`). A clean clone of `401f66f` passed `.ci/run` in 1,506 s with a sign-off run beside it (`deb6625`: 1,207 s with nothing else running) |
+| `make -j3 ci` | The test command (`.ci/run` runs it with `THREADS=8`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`), and the three clock-gate checks below, side by side. A clean clone of `19dadff` passed it in 1,402 s with a build's detailed route running beside it (placement alone 1,061 s) |
+| `make gate-test` | The bench's twelve runs with the RTL's assertions on, among them one `*_gate_open` assertion at each clock gate of release 1.3 |
+| `make gate-probe` | The twelve runs with the gated core and release 1.2's core side by side, every port and gated register compared at each falling `clk` edge |
+| `make gate-equiv` | A proof that each unit changed by the clock gates equals its release 1.2 source at every port (`test_mode` low) |
+| `make activity` | The workload run's register loads by group and family (`scripts/register_activity.py`); with `ACTIVITY_POWER` naming a sign-off power check's instance table, the clock power of hold cycles from it and the final database |
 | `make place` | Synthesis, floorplan, scan, power grid and placement under `build/rld/` |
 | `make check` | Floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |

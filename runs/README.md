@@ -29,6 +29,7 @@ is not edited by hand; later runs are compared with it.
 | [016](016_designed_clock_tree.rst) | e9cbe34 (two builds and three routes); 49e5c01 (first trial); 7a2cfc7 (second trial) | builds of release 1.1's flow to global route (they part in the tree stage at `optimize_mirroring`) and three detailed routes of one global-route database (identical); first trial of the designed clock network to detailed route (stopped, not converging); second trial of the held pass-through stages: detailed route converged (0 violations, 0 antenna nets), extracted before the ECO (`check_layout_targets` passes: core_clk mean 1.736 ns, spread 0.324 ns slow) and after its first round (+0.405 ns, hold +0.049 ns fast, spread 0.439 ns); stopped in the ECO's second round | +0.122 (second trial, own extraction, before the ECO); -0.095 (its global route); -0.140 (first trial, global route) | 0 (extracted) | +0.028 fast, +0.062 slow (second trial, own extraction) | 0 congested tiles | second trial: 0 router violations; first trial: 2,833 after six iterations, stopped | 83,088 (second trial, global route) | 1.528 (global route) | 51.31% (routed) |
 | [017](017_release_builds.rst) | e7bd68c (two builds); 8caae49 (first pair, stopped in its views); d771f71 (net names fixed, not yet built) | two clean builds of e7bd68c to the final database and views, identical stage by stage; `make views` fails its timing check (nets named like cells, 1,001 SPEF warnings), sign-off run for figures stops in rtl, structure, equiv and crossings (Yosys refuses the netlist); `check_layout_targets` passes (core_clk mean 1.629 ns, spread 0.476 ns slow, 51.82%) | +0.272 (own extraction, final); +0.261 (`signoff` slack, incomplete clock-net parasitics); -0.232 (global route) | 0 | +0.080 fast (own, final); +0.084 (`signoff`) | 0 congested tiles | 0 router violations, 0 antenna nets | 84,534 final without fill | 1.562 | 51.82% |
 | [018](018_release_1_2.rst) | e3be5b0 (two builds); 398ae4d (views, sign-off); d771f71 (a build to the views, sign-off checks for figures) | release 1.2: two clean builds of e3be5b0 to the views, identical stage by stage; `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 398ae4d on build B: SIGNOFF PASS, `rebuilt` passes on the three views; `check_layout_targets` fails on the core_clk spread (0.517 ns slow); clock-network power 28.68 mW | +0.469 (`signoff`); +0.469 (own extraction, final); +0.310 (before the ECO); -0.059 (global route) | 0 | +0.084 fast (`signoff`); +0.082 (own, final) | 0 congested tiles | 0 router violations; `signoff` antenna and drc pass | 84,242 final without fill | 1.558 | 51.76% |
+| [019](019_clock_gates.rst) | 4b93f0a RTL, efce78b flow (build); 44cb7b1 (rebuild of release 1.2 for the activity table) | clock gates on 13 register groups (327 gates); one build to the final database and GDS; `signoff --only power,slack,clocks,electrical,parasitics`: power, slack, clocks, electrical pass, parasitics fails on one net (`net24418`); total power 59.53 mW (78.73), clock network 31.32 mW (28.68); `check_layout_targets` fails on the spread (0.816 ns); ECO round dropped (setup -0.180 ns after rerouting) | +0.425 (`signoff`); +0.425 (own extraction, final); +0.415 (before the ECO); -0.288 (global route) | 0 | +0.024 fast (`signoff` and own, final) | 0 congested tiles | 0 router violations, 0 antenna nets | 77,376 final without fill | 1.558 | 51.77% |
 
 ## Mutant survivors
 
@@ -52,6 +53,29 @@ analysis of it stopped undecided (its `spread23.log` ends in the property
 check at 7.9 s). `rtl/rld_harq.sv` has not changed since the third check, so
 the drop from 28 to 27 rests on that analysis and not on the bench. The
 survivors of the first check and their outcome are listed below.
+
+The fifth check ran in CI on `19dadff`, the RTL with the clock gates of
+release 1.3 (`make -j3 ci`). It caught 27 of 30 (90%) and 18 of 20 (90%),
+one mutant of the control draw being proved equivalent. Its survivors are
+6 (as below, now at line 535), 7, 23, 96 and 101:
+
+- 7: `u_weighting.s5_interlace` is never reset (`rtl/rld_weighting.sv:102`).
+  The S5 tags load on every edge and are zero in a slot that is not issued,
+  so the reset value is overwritten in the first cycle after reset. Not
+  analysed further.
+- 23: `grant_pair[1]` stuck at 0 (`rtl/rld_scheduler.sv:611`), survivor 25
+  below.
+- 96: `~rst_n` stuck at 1 in `g_user[2].pass_new_enable`
+  (`rtl/rld_scheduler.sv:411`). The gate then stays open, and the
+  registers behind it load their data input on every edge, which the bench
+  did not see at the ports. Not analysed further; `make gate-probe`
+  compares the registers with release 1.2's and would be the check to
+  try on it.
+- 101: the `drain_count` constant of user 2, survivor 103 below.
+
+The bench's runs take 47 s in the sign-off build with the clock gates of
+release 1.3, against 17 s before; the check notes that over 40 s makes
+gatesim and mutants slow (the mutant check took 431 s in CI).
 
 | Survivor | Change, as the check reports it | Outcome |
 |---|---|---|
