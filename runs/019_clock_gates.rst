@@ -154,10 +154,13 @@ one net:
 
 ``net24418`` runs from the placement buffer ``place24418`` (x = 1,251.8,
 y = 2,101.7 um) to ``u_harq1.u_sram/A_DIN[20]`` and to ``place24417``
-about 900 um away, with eight antenna diodes. It is the same in the
-detailed-route database, whose router reported no violation, so the open
-(if it is one) comes from the detailed route or its antenna rounds. It was
-not traced, and LVS was not run.
+about 900 um away, with eight antenna diodes. In sign-off's typical SPEF the
+net's 26 resistors form two parts that do not touch: the driver with one
+antenna diode, and the SRAM pin, the sg13g2_buf_1 and seven diodes. The net
+has the same pins in the detailed-route database, whose router reported no
+violation, so the break comes from the detailed route or its two antenna
+rounds. Its cause was not traced, and LVS, which would see an open, was not
+run.
 
 The power check on the workload run (typical corner, 100% of 277,100 pins
 annotated) against release 1.2's rebuild:
