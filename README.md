@@ -167,8 +167,9 @@ Closed:
 Open:
 - The head (run 019) is not signed off: no full sign-off run, no views.
   Its sign-off `parasitics` check fails on one net (`net24418`, a placement
-  buffer's net to `u_harq1.u_sram/A_DIN[20]`, partial parasitics at every
-  corner), not traced; fast hold is +0.024 ns (aim +0.05) after the ECO
+  buffer's net to `u_harq1.u_sram/A_DIN[20]`, whose extracted wire falls
+  into two parts that do not touch), from the detailed route or its antenna
+  rounds, cause not traced, LVS not run; fast hold is +0.024 ns (aim +0.05) after the ECO
   dropped its only round (setup -0.180 ns after rerouting 686 nets).
 - With the clock gates the clock network takes 31.32 mW (run 019): 4,409
   gate copies (7.85 mW) and the 663 sg13g2_buf_8 that feed their clock
