@@ -159,8 +159,10 @@ net's 26 resistors form two parts that do not touch: the driver with one
 antenna diode, and the SRAM pin, the sg13g2_buf_1 and seven diodes. The net
 has the same pins in the detailed-route database, whose router reported no
 violation, so the break comes from the detailed route or its two antenna
-rounds. Its cause was not traced, and LVS, which would see an open, was not
-run.
+rounds. The flow's own final extraction (``rld_top_final_slow.spef``) splits it
+the same way, and no stage of the flow checks that a net's extracted
+resistors join all its pins. Its cause was not traced, and LVS, which would
+see an open, was not run.
 
 The power check on the workload run (typical corner, 100% of 277,100 pins
 annotated) against release 1.2's rebuild:
