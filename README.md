@@ -212,7 +212,7 @@ Open:
   in [runs/README.md](runs/README.md). The reset value of the finger-state
   file's read selects reaches no lane output, so only the file's
   `read_select` assertion guards it (design review, section 6.1).
-- `make -j3 ci` took 1,402 s (23 min 22 s) on a clean clone of `19dadff` with a build's detailed route running beside it, against the aim of 20 min; its placement alone took 1,061 s. It was not timed on an idle machine.
+- `make -j3 ci` took 1,694 s (28 min 14 s) on a clean clone of `cd3d227` with nothing else running but short probes, against the aim of 20 min, and 1,402 s on a clean clone of `19dadff` with a build's detailed route beside it. Placement takes most of it (1,329 s and 1,061 s; 831 s for release 1.2's netlist), and synthesis waited 263 s beside the mutant runs.
 
 ## Tools
 
@@ -225,7 +225,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command (`.ci/run` runs it with `THREADS=8`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`), and the three clock-gate checks below, side by side. A clean clone of `19dadff` passed it in 1,402 s with a build's detailed route running beside it (placement alone 1,061 s) |
+| `make -j3 ci` | The test command (`.ci/run` runs it with `THREADS=8`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`), and the three clock-gate checks below, side by side. A clean clone of `cd3d227` passed it in 1,694 s with nothing else running (placement 1,329 s) |
 | `make gate-test` | The bench's twelve runs with the RTL's assertions on, among them one `*_gate_open` assertion at each clock gate of release 1.3 |
 | `make gate-probe` | The twelve runs with the gated core and release 1.2's core side by side, every port and gated register compared at each falling `clk` edge |
 | `make gate-equiv` | A proof that each unit changed by the clock gates equals its release 1.2 source at every port (`test_mode` low) |
