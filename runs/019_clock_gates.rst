@@ -246,5 +246,7 @@ What is open
   ECO cannot mend them without adding a stage.
 - Fast hold +0.024 ns in the flow and in sign-off, under the +0.05 ns
   aim, since the ECO round was dropped.
-- CI: ``make -j3 ci`` on a clean clone of ``19dadff`` passed in 1,402 s
-  with this build's detailed route running beside it.
+- CI: ``make -j3 ci`` passed on a clean clone of ``19dadff`` in 1,402 s
+  with this build's detailed route running beside it, and on a clean clone
+  of ``cd3d227`` in 1,694 s with nothing else running, over the 20-minute
+  aim. Placement took 1,061 and 1,329 s of it.
