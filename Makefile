@@ -422,18 +422,30 @@ gate-test:
 # side by side, and every port and gated register is compared at each falling
 # clk edge (tests/gating/gate_lockstep.sv). Modules are renamed new_rld_* and
 # old_rld_* so that both elaborate in one model.
+# The reference is release 1.2 with the later functional mends applied
+# (tests/gating/mends.patch: PN taps and inserted zero, pass-through valids
+# without reset, ring answer data held from word 0, CONTEXTS check).
 GATE_REFERENCE ?= 44cb7b1
+GATE_MENDS     ?= tests/gating/mends.patch
 GATE_PROBE_DIR ?= build/gate_probe
+
+# Reference sources into $(1)/rtl
+define gate_reference
+	mkdir -p $(1)/rtl
+	for file in $(call design_list,d['files']); do git show $(GATE_REFERENCE):$$file > $(1)/$$file; done
+	patch -s -d $(1) -p1 < $(GATE_MENDS)
+endef
 GATE_JOBS      ?= 4
 GATE_CHECKS    ?= --assert
 
 gate-probe:
 	rm -rf $(GATE_PROBE_DIR)
 	mkdir -p $(GATE_PROBE_DIR)/new $(GATE_PROBE_DIR)/old
+	$(call gate_reference,$(GATE_PROBE_DIR)/ref)
 	for file in $(call design_list,d['files']); do \
 	    name=$$(basename $$file); \
 	    sed -E "s/\b(rld_[a-z_0-9]+)\b/new_\1/g" $(GATE_RTL)/$$name > $(GATE_PROBE_DIR)/new/$$name; \
-	    git show $(GATE_REFERENCE):$$file | sed -E "s/\b(rld_[a-z_0-9]+)\b/old_\1/g" > $(GATE_PROBE_DIR)/old/$$name; \
+	    sed -E "s/\b(rld_[a-z_0-9]+)\b/old_\1/g" $(GATE_PROBE_DIR)/ref/$$file > $(GATE_PROBE_DIR)/old/$$name; \
 	done
 	grep -q "^module new_rld_top" $(GATE_PROBE_DIR)/new/rld_top.sv
 	grep -q "^module old_rld_top" $(GATE_PROBE_DIR)/old/rld_top.sv
@@ -466,11 +478,12 @@ GATE_EQUIV_DIR ?= build/gate_equiv
 
 gate-equiv:
 	rm -rf $(GATE_EQUIV_DIR)
+	$(call gate_reference,$(GATE_EQUIV_DIR)/ref)
 	failed=0; \
 	for unit in $(GATE_UNITS); do \
 	    dir=$(GATE_EQUIV_DIR)/$$unit; \
 	    mkdir -p $$dir/src; \
-	    git show $(GATE_REFERENCE):rtl/$$unit.sv | sed -E "s/\b$$unit\b/old_$$unit/g" > $$dir/src/old_$$unit.sv; \
+	    sed -E "s/\b$$unit\b/old_$$unit/g" $(GATE_EQUIV_DIR)/ref/rtl/$$unit.sv > $$dir/src/old_$$unit.sv; \
 	    cp $(GATE_RTL)/$$unit.sv rtl/rld_clock_gate.sv rtl/rld_sync.sv tests/scan/sg13g2_slgcp_1.v $$dir/src/; \
 	    old_port="cd old_$$unit; add -input test_mode 1; cd .."; \
 	    grep -q "test_mode" $$dir/src/old_$$unit.sv && old_port=""; \

@@ -47,9 +47,14 @@ module rld_code_gen (
         // --------------------------------------------------------------------
         // Feedback taps
         // --------------------------------------------------------------------
-        assign pn_i_feedback = pn_i[4] ^ pn_i[6] ^ pn_i[7] ^ pn_i[8] ^ pn_i[12] ^ pn_i[14];
-        assign pn_q_feedback = pn_q[2] ^ pn_q[3] ^ pn_q[4] ^ pn_q[5] ^ pn_q[9] ^ pn_q[10]
-                             ^ pn_q[11] ^ pn_q[14];
+        // x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 (I) and x^15 + x^12 + x^11
+        // + x^10 + x^6 + x^5 + x^4 + x^3 + 1 (Q), with bit k holding the chip
+        // of k chips ago. The feedback is inverted when bits 13:0 are zero, so
+        // a zero is inserted after the run of 14 zeros and the period is 2^15.
+        assign pn_i_feedback = pn_i[1] ^ pn_i[5] ^ pn_i[6] ^ pn_i[7] ^ pn_i[9] ^ pn_i[14]
+                             ^ (pn_i[13:0] == 14'd0);
+        assign pn_q_feedback = pn_q[2] ^ pn_q[3] ^ pn_q[4] ^ pn_q[8] ^ pn_q[9] ^ pn_q[10]
+                             ^ pn_q[11] ^ pn_q[14] ^ (pn_q[13:0] == 14'd0);
 
         // x^42 + x^35 + x^33 + x^31 + x^27 + x^26 + x^25 + x^22 + x^21 + x^19
         //      + x^18 + x^17 + x^16 + x^10 + x^7 + x^6 + x^5 + x^3 + x^2 + x + 1

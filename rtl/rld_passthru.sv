@@ -4,8 +4,6 @@
 
 module rld_passthru (
     input  logic         clk,
-    input  logic         rst_early_n,
-    input  logic         rst_n,
     input  logic         test_mode,
     input  logic [127:0] txbus_in_data,
     input  logic         txbus_in_valid,
@@ -22,17 +20,10 @@ module rld_passthru (
     // Valid stages
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            east_valid <= 1'b0;
-        end else begin
-            east_valid <= txbus_in_valid;
-        end
-    end
-
-    // Port flop, cleared through D one cycle ahead of the core reset
+    // No reset, so the bus keeps passing while the core is in reset
     always_ff @(posedge clk) begin
-        txbus_out_valid <= east_valid & rst_early_n;
+        east_valid      <= txbus_in_valid;
+        txbus_out_valid <= east_valid;
     end
 
     // ------------------------------------------------------------------------

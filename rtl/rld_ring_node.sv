@@ -212,6 +212,16 @@ module rld_ring_node (
     // Output stage, two cycles after the input
     // ------------------------------------------------------------------------
 
+    // Words 1 and 2 of an answer carry the read data of word 0's cycle, since
+    // an acknowledge seen during the answer reloads read_data
+    logic [31:0] answer_data;
+
+    always_ff @(posedge ring_clk) begin
+        if (first_word & for_this_node) begin
+            answer_data <= read_data;
+        end
+    end
+
     logic [15:0] out_word;
 
     always_comb begin
@@ -221,7 +231,7 @@ module rld_ring_node (
         end else if (first_word & enumerate) begin
             out_word = {word_data[15:12], frame_node + 4'd1, word_data[7:0]};
         end else if (frame_going & frame_replace) begin
-            out_word = (word_index == 2'd1) ? read_data[31:16] : read_data[15:0];
+            out_word = (word_index == 2'd1) ? answer_data[31:16] : answer_data[15:0];
         end
     end
 

@@ -51,6 +51,11 @@ module rld_top #(
 
     localparam int RAMS = 6;
 
+    // Only 32 contexts keep every ACK within its latency when positions slip
+    if (CONTEXTS != 32) begin : g_contexts_check
+        $fatal(1, "CONTEXTS is %0d, and only 32 is supported", CONTEXTS);
+    end
+
     // Chains are stitched in the layout flow
     assign scan_out = '0;
 
@@ -93,8 +98,6 @@ module rld_top #(
 
     rld_passthru u_passthru (
         .clk             (clk),
-        .rst_early_n     (core_rst_early_n),
-        .rst_n           (core_rst_n),
         .test_mode       (test_mode),
         .txbus_in_data   (txbus_in_data),
         .txbus_in_valid  (txbus_in_valid),
