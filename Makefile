@@ -377,6 +377,35 @@ rf-test:
 	echo "rf-test took $$(( $$(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------
+# Number of contexts
+# ----------------------------------------------------------------------------
+# rld_top elaborates with 32 contexts and stops at any other count. CONTEXTS_RTL
+# names the folder that stands for rtl/, so that another copy can be checked.
+CONTEXTS_RTL  ?= rtl
+CONTEXTS_DIR  ?= build/contexts_check
+
+contexts-check:
+	rm -rf $(CONTEXTS_DIR)
+	mkdir -p $(CONTEXTS_DIR)
+	failed=0; \
+	for count in 32 40 48; do \
+	    status=0; \
+	    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL -GCONTEXTS=$$count --top-module rld_top \
+	        $(addprefix $(CONTEXTS_RTL)/,$(notdir $(call design_list,d['files']))) tests/scan/sg13g2_slgcp_1.v $(GATE_SRAMS) \
+	        > $(CONTEXTS_DIR)/contexts_$$count.log 2>&1 || status=$$?; \
+	    refused=$$(grep -c "only 32 is supported" $(CONTEXTS_DIR)/contexts_$$count.log || true); \
+	    if [[ $$count -eq 32 ]]; then \
+	        verdict=$$([[ $$status -eq 0 && $$refused -eq 0 ]] && echo PASS || echo FAIL); \
+	    else \
+	        verdict=$$([[ $$status -ne 0 && $$refused -ne 0 ]] && echo PASS || echo FAIL); \
+	    fi; \
+	    [[ $$verdict == PASS ]] || failed=1; \
+	    printf "CONTEXTS=%-3s status %3s  refused %s  %s\n" $$count $$status $$refused $$verdict; \
+	done; \
+	if [[ $$failed -ne 0 ]]; then echo "CONTEXTS CHECK FAIL"; exit 1; fi; \
+	echo "CONTEXTS CHECK PASS"
+
+# ----------------------------------------------------------------------------
 # Clock-gate enables
 # ----------------------------------------------------------------------------
 # The bench of design.json with the RTL's assertions on, in each of its runs,
@@ -505,7 +534,7 @@ ci-function:
 	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	--out build/signoff/ci_function
 
-ci: ci-function place check early rf-equiv rf-test gate-test gate-probe gate-equiv
+ci: ci-function place check early rf-equiv rf-test gate-test gate-probe gate-equiv contexts-check
 
 clean:
 	rm -rf $(BUILD)
