@@ -369,8 +369,8 @@ def configure_user(run, setup, start, chip, interlace, arm=True,
     """Write a user's shadow registers and arm it; add its transmitter."""
     rng = run.rng
     user = setup.user
-    pn_i = rng.randrange(1, 1 << 15)
-    pn_q = rng.randrange(1, 1 << 15)
+    pn_i = rng.getrandbits(15)
+    pn_q = rng.getrandbits(15)
     long_code = rng.randrange(1, 1 << 42)
     mask_i = rng.randrange(1, 1 << 42)
     mask_q = rng.randrange(1, 1 << 42)
@@ -1154,8 +1154,8 @@ def configure_start(run, setup, start, chip, interlace, phase):
     run.write(user_register(user, START_SAMPLE), start)
     link = run.epoch.links.setdefault(user, UserLink(setup.paths))
     rng = run.rng
-    pn_i = rng.randrange(1, 1 << 15)
-    pn_q = rng.randrange(1, 1 << 15)
+    pn_i = rng.getrandbits(15)
+    pn_q = rng.getrandbits(15)
     run.write(user_register(user, PN_STATE), pn_i | (pn_q << 16))
     previous = link.segments[-1] if link.segments else None
     segment = Segment(start + setup.lead, pn_i, pn_q,

@@ -66,17 +66,28 @@ def sample_parts(word):
 # Code generators
 # ----------------------------------------------------------------------------
 
-def pn_i_step(state):
-    feedback = ((state >> 4) ^ (state >> 6) ^ (state >> 7) ^ (state >> 8)
-                ^ (state >> 12) ^ (state >> 14)) & 1
+# Bit k of a short PN state is the chip of k chips ago, bit 0 the current
+# chip. The feedback is inverted when bits 13:0 are zero, so a zero follows
+# the run of 14 zeros and every 15-bit state lies on the 2^15-chip sequence.
+PN_I_TAPS = (1, 5, 6, 7, 9, 14)
+PN_Q_TAPS = (2, 3, 4, 8, 9, 10, 11, 14)
+
+
+def pn_step(state, taps):
+    feedback = 0
+    for tap in taps:
+        feedback ^= (state >> tap) & 1
+    if state & 0x3FFF == 0:
+        feedback ^= 1
     return ((state << 1) & 0x7FFF) | feedback
+
+
+def pn_i_step(state):
+    return pn_step(state, PN_I_TAPS)
 
 
 def pn_q_step(state):
-    feedback = ((state >> 2) ^ (state >> 3) ^ (state >> 4) ^ (state >> 5)
-                ^ (state >> 9) ^ (state >> 10) ^ (state >> 11)
-                ^ (state >> 14)) & 1
-    return ((state << 1) & 0x7FFF) | feedback
+    return pn_step(state, PN_Q_TAPS)
 
 
 def long_code_step(state):
