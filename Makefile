@@ -104,7 +104,7 @@ FORCE:
 
 .PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
 	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test gate-test gate-probe gate-equiv \
-	activity FORCE
+	activity pn-check pn-model pn-rtl FORCE
 
 all: gds
 
@@ -377,6 +377,32 @@ rf-test:
 	echo "rf-test took $$(( $$(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------
+# Short PN generators
+# ----------------------------------------------------------------------------
+# The model's and the RTL's short PN codes against chips of the standard's
+# sequences, and their period. PN_MODEL names the folder that holds
+# rld_model.py and PN_RTL the generator under test, so that a changed copy
+# can be checked.
+PN_MODEL    ?= model
+PN_RTL      ?= rtl/rld_code_gen.sv
+PN_TEST_DIR := build/pn_test
+
+pn-check: pn-model pn-rtl
+
+pn-model:
+	$(PYTHON) tests/pn/check_pn_model.py --model $(PN_MODEL)
+
+pn-rtl:
+	rm -rf $(PN_TEST_DIR)
+	mkdir -p $(PN_TEST_DIR)
+	verilator --binary --assert --timing -j 2 --timescale 1ns/1ps -Wno-LATCH -Wno-WIDTHEXPAND \
+	    --top-module pn_gen_tb -Mdir $(PN_TEST_DIR)/obj -o pn_gen_tb \
+	    $(PN_RTL) rtl/rld_clock_gate.sv tests/scan/sg13g2_slgcp_1.v tests/pn/pn_gen_tb.sv \
+	    > $(PN_TEST_DIR)/build.log 2>&1 || { tail -20 $(PN_TEST_DIR)/build.log; exit 1; }
+	$(PN_TEST_DIR)/obj/pn_gen_tb 2>&1 | tee $(PN_TEST_DIR)/run.log | grep -E "^(PN|FIGURE|  )"
+	grep -q "^PN RTL PASS" $(PN_TEST_DIR)/run.log
+
+# ----------------------------------------------------------------------------
 # Clock-gate enables
 # ----------------------------------------------------------------------------
 # The bench of design.json with the RTL's assertions on, in each of its runs,
@@ -505,7 +531,7 @@ ci-function:
 	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	--out build/signoff/ci_function
 
-ci: ci-function place check early rf-equiv rf-test gate-test gate-probe gate-equiv
+ci: ci-function pn-check place check early rf-equiv rf-test gate-test gate-probe gate-equiv
 
 clean:
 	rm -rf $(BUILD)
