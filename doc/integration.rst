@@ -361,8 +361,10 @@ bounded to 9.2477 ns with no hold check. In ``test_mode`` the synchronizers
 are bypassed and the pins act directly.
 
 At power-up both clocks are started, and both resets are held low for at
-least one full period of their clocks while the clocks run. They may then be
-released in either order. The first ``ant_strobe`` sampled at edge ``E+3`` of
+least one full period of their clocks while the clocks run. ``rst_n`` is
+released only after ``ring_rst_n`` has been low for at least three
+``ring_clk`` edges, because the ring node runs from its power-up state until
+its reset acts. The first ``ant_strobe`` sampled at edge ``E+3`` of
 the core reset or later is sample 0. To make sample 0 a known strobe,
 ``rst_n`` rises after the previous strobe and at least four cycles before the
 strobe that is to be sample 0. The first MAC command can be taken at edge
