@@ -355,7 +355,7 @@ status      1            Accepted, the access starts after the third word
 status      2            Busy, the previous access is still in progress, no
                          effect
 status      3            Error, the core is in reset, no effect
-prev        0            No access has completed since the ring reset
+prev        0            No access accepted since the ring reset has completed
 prev        1            Done
 prev        3            Error, acknowledged by the core without an access
 ==========  ===========  =====================================================
@@ -408,7 +408,8 @@ has seen the acknowledge low.
 
 A ring reset clears the ring node, its address, its prev field and its read
 data, and drops a pending request. An access whose request the core has
-already seen completes, and no other access is made. The address and data
+already seen completes, but its outcome is not reported, and no other access
+is made. The address and data
 holding registers keep their values through the ring reset, so the completing
 access uses the address and data that were accepted. The node stays busy while
 an acknowledge from before the ring reset is still high.
