@@ -615,9 +615,8 @@ Shadow write while armed               The shadows are read when the load is app
                                        one is not (section 7.3)
 Two starts of one user within 1,000    The RRI and DRC words of the slot that ends before
 cycles                                 the second start are not defined
-Live register write, active user       Takes effect at once. Chips in the lanes at that
-                                       time may use the old or the new value, so their
-                                       results are not defined. Nothing else is affected
+Live register write, active user       The user's results are not defined until its next
+                                       start. Other users are not affected
 STATUS clear as a flag is set          The flag stays set
 TAP_COUNT write as taps issue          The count restarts with the taps of that cycle
 =====================================  ===================================================

@@ -171,10 +171,9 @@ on-time burst was cut by the stop produces no chip result, while a chip whose
 burst was complete still produces its result. Setting start on an active user
 keeps it running until sample ``S``, after which it is reloaded as above.
 
-The long-code masks, SCALE and CONTEXT_ENABLE are live registers. They take
-effect at once and are written only while the user is stopped. The outcome of a
-write to a live register of an active user is given in the Reverse-Link
-Demodulator Interface, section 9.
+The long-code masks, SCALE and CONTEXT_ENABLE are live registers, which act at
+once and are not loaded by a start. Their use is given in the Reverse-Link
+Demodulator Interface, sections 7.2 and 9.
 
 4 Code Generators
 =================
