@@ -278,8 +278,9 @@ first changes chip ``m+2``. Slips are decided only at chips with
 5.4 Spread limit
 ----------------
 
-The spread of a user is ``max pos_c - min pos_c`` over its contexts, in 16-bit
-differences, at the readiness of a chip. If it exceeds 240 half-chips, all taps
+The spread of a user at the readiness of a chip is the largest less the
+smallest of ``pos_c - pos_0``, each a signed 16-bit difference to the user's
+local context 0. If it exceeds 240 half-chips, all taps
 of that group read zero samples and STATUS.spread for the user is set. The
 limit follows from the window size:
 
@@ -310,8 +311,9 @@ allows, 120 chips, is wider than a picocell needs.
 5.5 Disabled contexts and tap count
 -----------------------------------
 
-A context whose CONTEXT_ENABLE bit is 0 keeps its position, still counts for
-readiness and spread, and still occupies its issue slots. Its window read is
+A context whose CONTEXT_ENABLE bit is 0 advances its position by two samples a
+chip and never slips. It still counts for readiness and spread, and still
+occupies its issue slots. Its window read is
 not made and its sample is taken as zero. Its finger-state entry and tracking
 sum stay zero, and it adds nothing to any channel sum.
 
