@@ -597,8 +597,10 @@ Start of an armed user                 The user stays armed, and START_SAMPLE as
 Stop during a user's group             No new tap issues, and taps already issued finish.
                                        A chip whose on-time burst was complete produces
                                        its chip result, which reaches the ACK comparator
-                                       and the RRI and DRC bins. A chip whose burst was
-                                       cut produces none
+                                       and the RRI and DRC bins. After the cycle of the
+                                       write, results are neither combined nor counted
+                                       (Specification, section 10.3). A chip whose burst
+                                       was cut produces none
 Start or stop during a combined slot   The user's slot in progress is abandoned. Words
                                        already written stay, and ``filled`` and the slot
                                        position of the region do not advance

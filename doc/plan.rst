@@ -654,8 +654,9 @@ first subpacket of its packet began. An ARM command of region ``r`` with length
 chip 0 after the ARM, at slot positions ``js = 0`` to ``n-1``. With the first
 flag set, ``filled`` is set to 0 when the first of these slots begins.
 
-A word whose ``js`` is at least ``filled`` (as it stood when the slot began) is
-written without reading. Any other word is read, added byte by byte as
+A word is combined and written once, after its fourth symbol. A word whose
+``js`` is at least ``filled`` (as it stood when the slot began) is written
+without reading. Any other word is read, added byte by byte as
 ``sat(old + new, 127)`` and written back. After each combined slot
 ``filled = max(filled, js + 1)``, and after ``js = n-1`` the region is idle. A
 new ARM replaces one that has not finished and takes effect at the next slot
@@ -666,9 +667,12 @@ slot. Symbols of a slot whose region is not armed are discarded.
 
 A slot counts in ``filled`` and advances ``js`` once its last word (chip 2047)
 has been written, a few cycles after that chip's result. A start or a stop of
-the user abandons its slot in progress. Words written before it stay, no
-further word of that slot is written, and neither ``js`` nor ``filled`` of the
-region advances for it.
+the user abandons its slot in progress, and it travels with the chip results.
+Of that slot, the results on the result bus after the cycle of a stop's
+USER_CTRL write, or after the cycle in which a start is applied (section 3.2),
+are neither combined nor counted, although they still reach the decoder.
+Words written before stay, and neither ``js`` nor ``filled`` of the region
+advances for the slot, also when its chip 2047 is among those results.
 
 10.4 Stream-out
 ---------------
