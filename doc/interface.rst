@@ -262,14 +262,15 @@ sets STATUS.cmd_rejected.
 An ARM applies to the next slots of its interlace that begin at chip 0 after
 it, as the specification's section 10.3 describes. To be sure of the slot that
 an ARM selects, it must be taken at least one chip (88 cycles) before the
-on-time sample of chip 0 of that slot. An ARM taken closer to the boundary may
+earliest on-time sample of chip 0 of that slot among the user's contexts. An ARM taken closer to the boundary may
 apply to that slot or to the next slot of the same interlace, three slots
 later.
 
 One stream runs at a time, and up to two STREAM commands wait behind it in
 order. ``mac_cmd_ready`` is low while the command register holds a STREAM that
 finds the wait queue full, and any command behind it waits too. It is also low
-during a core reset and is first high after edge ``E+3``.
+during a core reset, is first high after edge ``E+3``, and is high at all other
+times.
 
 6 Register Ring
 ===============
