@@ -371,12 +371,14 @@ seen its acknowledge.
 6.4 Access timing
 -----------------
 
-An accepted access crosses into the core domain by a four-phase handshake. It
-keeps the node busy from the ring cycle after the frame's third word until the
-node sees the acknowledge low again, about six ring cycles. A frame to the
-block that follows an accepted frame directly is therefore answered busy, and
-the host must wait for an answer with status 1 before it counts an access as
-started. Accesses are made in the order in which they were accepted.
+An accepted access crosses into the core domain by a four-phase handshake. Its
+request rises at the ring edge after the one that samples the frame's third
+word, and the node stays busy until it sees the acknowledge low again. At the
+rated clocks a frame to the block whose first word follows the third word of
+an accepted frame after four or fewer idle ring cycles is answered busy, and
+after five or more it finds the node free. The host must wait for an answer
+with status 1 before it counts an access as started. Accesses are made in the
+order in which they were accepted.
 
 The core side of the handshake has the timing below, counted in core cycles
 from the cycle in which the request leaves the core's two-flop synchronizer.
