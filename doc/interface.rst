@@ -231,7 +231,8 @@ Event      4        EVENT                        STATUS.evt_overflow
 
 Words of one queue leave in the order in which they were pushed. When the
 output register is free, it takes the head of the ACK queue, otherwise of the
-result queue, otherwise of the event queue. A word shown on ``mac_res_data``
+result queue, otherwise of the event queue. A word pushed into an empty queue
+while the output register is free is shown two cycles after its push. A word shown on ``mac_res_data``
 stays there until it is taken, so an ACK that arrives while an RRI word waits
 on the port follows that word. A push into a full queue is dropped and sets the
 queue's sticky overflow flag, also when the queue pops a word in the same
@@ -459,7 +460,10 @@ Addr     Name             Access  Reset         Fields and effect
 
 A TRACK.log2 value outside 4 to 11 is clamped to that range when written, and
 the register reads back the clamped value. CONTEXT_POS exists for ``c`` below
-CONTEXTS (0x80 to 0x9F at 32 contexts). After a stop, CONTEXT_POS of the
+CONTEXTS (0x80 to 0x9F at 32 contexts). The position pass of each group writes
+the user's positions one context a cycle, so a read returns those of the chip
+whose group issues or of the next chip, and during a pass some of each. After
+a stop, CONTEXT_POS of the
 user's contexts is not defined until its next start is applied (section 7.3).
 It can hold the positions of the chip in which the stop was taken, those of
 the next chip, or some of each.
@@ -512,8 +516,9 @@ A user is started by the sequence below.
 2. Read SAMPLE_COUNT and write START_SAMPLE a safe distance ahead of it.
 3. Write USER_CTRL with start set.
 
-The load is requested when sample START_SAMPLE is written, provided the arm has
-taken effect in an earlier cycle, and USER_CTRL then reads armed 0. The load is
+The load is requested when sample START_SAMPLE is written, and USER_CTRL then
+reads armed 0. An arm is in time when its USER_CTRL write lands (section 6.4)
+at or before the edge that samples the strobe of sample START_SAMPLE. The load is
 applied once the user's group in flight has drained, which for a stopped user
 is the next cycle, and USER_CTRL then reads active 1. If the count has already
 passed START_SAMPLE, the user stays armed until the 32-bit count comes round
@@ -622,6 +627,9 @@ Two starts of one user within 1,000    The RRI and DRC words of the slot that en
 cycles                                 the second start are not defined
 Live register write, active user       The user's results are not defined until its next
                                        start. Other users are not affected
+TRACK or ACK_THRESHOLD write while     Takes effect at once. A tracking decision or ACK
+users run                              comparison in the cycles of the write may use
+                                       either value, context by context
 STATUS clear as a flag is set          The flag stays set
 TAP_COUNT write as taps issue          The count restarts with the taps of that cycle
 =====================================  ===================================================

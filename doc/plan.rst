@@ -565,7 +565,9 @@ of the ACK word follow in the next cycle.
 One sequential engine computes RRI and DRC of all users after that user's
 slot end. Jobs run in order of slot end, lower user first on a tie. A job
 takes 136 cycles and pushes its RRI word and then its DRC word in consecutive
-cycles at its end. Up to eight jobs can wait. ACK results enter a separate
+cycles at its end. With no job waiting, a slot's RRI word is pushed 138 cycles
+after the ACK word of its chip 2047, and its DRC word in the next cycle. Up to
+eight jobs can wait. ACK results enter a separate
 queue and leave ahead of any waiting RRI, DRC or EVENT word. The queues and
 word formats are given in the Reverse-Link Demodulator Interface, section 5.
 
