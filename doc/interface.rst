@@ -481,7 +481,8 @@ Offset   Name             Access  Fields and effect
                                   armed. [1] stop: deactivate and disarm at once
 0x0      USER_CTRL        R       [0] armed, [1] active
 0x1      START_SAMPLE     RW      Sample number at which an armed user loads
-0x2      PN_STATE         RW      [14:0] short PN I state, [30:16] short PN Q state
+0x2      PN_STATE         RW      [14:0] short PN I state, [30:16] short PN Q state,
+                                  of chip ``j0`` (Specification, section 4)
 0x3      LC_STATE_LO      RW      Long-code state bits 31:0
 0x4      LC_STATE_HI      RW      [9:0] long-code state bits 41:32
 0x5      MASK_I_LO        RW      Long-code mask I bits 31:0 (live)

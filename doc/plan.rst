@@ -179,16 +179,29 @@ Demodulator Interface, sections 7.2 and 9.
 =================
 
 Each user has one generator, stepped once a user chip. The registers shift
-towards the upper bit and take the feedback bit into bit 0.
+towards the upper bit and take the feedback bit into bit 0, so bit ``k`` of a
+short PN register holds the PN bit of the chip ``k`` chips before the current
+one, and bit 0 that of the current chip. The feedback bits are listed below.
 
 ===========  ======  =============================================================  ================
 Register     Bits    Feedback bit                                                   Output bit
 ===========  ======  =============================================================  ================
-PN I         15      ``s[4]^s[6]^s[7]^s[8]^s[12]^s[14]``                            ``s[0]``
-PN Q         15      ``s[2]^s[3]^s[4]^s[5]^s[9]^s[10]^s[11]^s[14]``                 ``s[0]``
+PN I         15      ``s[1]^s[5]^s[6]^s[7]^s[9]^s[14]``, inverted when              ``s[0]``
+                     ``s[13:0]`` is zero
+PN Q         15      ``s[2]^s[3]^s[4]^s[8]^s[9]^s[10]^s[11]^s[14]``, inverted when  ``s[0]``
+                     ``s[13:0]`` is zero
 Long code    42      XOR of ``L[41-e]`` for ``e`` in {0, 1, 2, 3, 5, 6, 7, 10, 16,  ``parity(L & MASK_I)``,
                      17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35}                    ``parity(L & MASK_Q)``
 ===========  ======  =============================================================  ================
+
+The short PN registers generate the cdma2000 pilot PN sequences, with the
+characteristic polynomials
+P_I(x) = x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+P_Q(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1, and with one 0
+inserted after the run of 14 zeros, so the period is 2^15 chips. The inverted
+feedback inserts the zero, so state 0x4000 is followed by 0x0000, whose current
+chip is the inserted zero, and 0x0000 by 0x0001. Every 15-bit value, 0
+included, is a state of the sequence.
 
 The long-code feedback follows the polynomial
 x^42 + x^35 + x^33 + x^31 + x^27 + x^26 + x^25 + x^22 + x^21 + x^19 + x^18 +
@@ -196,7 +209,9 @@ x^17 + x^16 + x^10 + x^7 + x^6 + x^5 + x^3 + x^2 + x + 1.
 
 The code bits of a chip are ``bI = pnI ^ lcI`` and ``bQ = pnQ ^ lcQ``, taken
 from the state as it stands for that chip. The loaded state is the state of
-chip ``j0``. Each step advances all three registers once and sets
+chip ``j0``, so PN_STATE gives the short PN bits of the user's first chip and
+of the 14 chips before it, the first chip's in bit 0. Any value is allowed.
+Each step advances all three registers once and sets
 ``j = j + 1``. After chip 2047 the index wraps to 0 and ``i = (i + 1) mod 3``.
 
 The generator keeps the code bits of the previous chip beside those of the
