@@ -380,8 +380,9 @@ and no other access is made. The outcomes of accesses that meet a reset are
 given in the Reverse-Link Demodulator Interface, section 6.5.
 
 No port offers or accepts a transfer while the logic behind it is in reset.
-From edge ``A+2`` of the core reset ``mac_res_valid``, ``mac_cmd_ready``,
-``soft_valid`` and ``txbus_out_valid`` are low and ``ant_strobe`` is ignored.
+From edge ``A+2`` of the core reset ``mac_res_valid``, ``mac_cmd_ready`` and
+``soft_valid`` are low and ``ant_strobe`` is ignored. The pass-through has no
+reset and passes every word through either reset (section 6).
 From edge ``A+2`` of the ring reset ``ring_out_valid`` is low and
 ``ring_out_data`` reads 0. The handshake flops fall on a clock edge, so no
 valid or ready output changes between clock edges when a reset is asserted.
@@ -496,14 +497,16 @@ East to west stage  +6.061            +1.278           +7.906            +0.445
 West stage to pins  +3.229            +0.582           +4.007            +0.130
 ==================  ================  ===============  ================  ===============
 
-The data flops have no reset, so ``txbus_out_data`` is unknown after power-up
-until the first word has passed. The valid flops are cleared by the core
-reset. The last word passed is the one sampled at edge ``A``, words sampled at
-edges ``A+1`` to ``E+2`` are dropped, and words sampled from edge ``E+3`` on
-pass again. The word sampled at edge ``A+1`` can still reach
-``txbus_out_data`` with ``txbus_out_valid`` low. A ring reset has no effect on
-the bus. The testbench compares both outputs with a two-stage model in every
-cycle of every run, and several runs, ``passthru`` among them, drive random
+The pass-through flops, valid and data, have no reset. Every word passes at
+exactly two cycles whatever the state of ``rst_n``, ``ring_rst_n`` and the
+core's reset, and no word is dropped. After power-up ``txbus_out_valid`` is
+unknown until the second ``clk`` edge, after which it follows
+``txbus_in_valid`` of two cycles before, and ``txbus_out_data`` is unknown
+until the first word has passed. The flops are on the scan chains, so in
+shift the bus carries chain data and no valid traffic (Reverse-Link
+Demodulator Interface, section 8). The testbench compares both outputs with a
+two-stage model in every functional cycle from the end of the power-up reset,
+core resets included, and several runs, ``passthru`` among them, drive random
 words on the bus.
 
 7 Views

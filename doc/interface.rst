@@ -103,20 +103,16 @@ The budgets of the specification assume strobes exactly 44 cycles apart.
 ==================
 
 ``txbus_out_data`` and ``txbus_out_valid`` equal ``txbus_in_data`` and
-``txbus_in_valid`` delayed by exactly two core cycles. Both flop stages are
+``txbus_in_valid`` delayed by exactly two core cycles. Both data stages are
 enabled by their valid, so while ``txbus_out_valid`` is low ``txbus_out_data``
-holds the last word that passed with valid high. The one exception is a core
-reset, after which ``txbus_out_data`` can show the dropped word sampled at edge
-``A+1``. The data flops have no reset,
-and ``txbus_out_data`` is unknown after power-up until the first word has
-passed.
+holds the last word that passed with valid high.
 
-The valid flops are cleared by the core reset, so ``txbus_out_valid`` is low
-from edge ``A+2`` and words in the two stages are dropped. The last word
-passed is the one sampled at edge ``A``, shown after edge ``A+1``. Words
-sampled at edges ``A+1`` to ``E+2`` are dropped, and words sampled from edge
-``E+3`` on pass again, the first shown after edge ``E+4``. A ring reset has no
-effect on the bus.
+The pass-through flops have no reset. Every word passes at exactly two cycles
+whatever the state of ``rst_n``, ``ring_rst_n`` and the core's reset, and no
+word is dropped. After power-up ``txbus_out_valid`` is unknown until the second
+``clk`` edge, after which it follows ``txbus_in_valid`` of two cycles before,
+and ``txbus_out_data`` is unknown until the first word has passed. The bus in
+test mode is given in section 8.
 
 4 Soft-Symbol Port
 ==================
@@ -549,12 +545,14 @@ Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout flow.
 
 With ``test_mode`` 1 and ``scan_en`` 0 (capture) the flops take their
-functional inputs. While ``rst_n`` is low the core is in reset and no port
-offers a transfer. ``rst_n`` is released asynchronously, and words sampled by
-the pass-through from the first edge after it rises pass again with the delay
-of two cycles. Because the clock gates are open, ``txbus_out_data`` then
-follows ``txbus_in_data`` in every cycle and is defined only while
-``txbus_out_valid`` is high. ``test_mode`` is changed only after ``rst_n`` has
+functional inputs. While ``rst_n`` is low the core is in reset, and
+``mac_res_valid``, ``mac_cmd_ready`` and ``soft_valid`` are low. The
+pass-through still passes words at two cycles, also with ``rst_n`` low.
+Because its clock gates are open, ``txbus_out_data`` follows ``txbus_in_data``
+of two cycles before in every cycle and is defined only while
+``txbus_out_valid`` is high. In shift the pass-through flops are on the scan
+chains like every other flop, so the bus carries chain data and no valid
+traffic. ``test_mode`` is changed only after ``rst_n`` has
 held its level for at least three ``clk`` edges, so that the bypass never
 changes the reset state. The registers hold no configuration or state across
 test: after ``test_mode`` falls the core is reset through ``rst_n`` and every

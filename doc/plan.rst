@@ -963,9 +963,8 @@ Asynchronous clear released          after ``E+2``
 First edge at which logic acts       ``E+3``
 ===================================  ===========================================
 
-The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``,
-``txbus_out_valid`` and, in the ring domain, ``ring_out_valid``) have no
-asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
+The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``
+and, in the ring domain, ``ring_out_valid``) have no asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
 they fall on edge ``A+2`` like the rest of the domain, and no valid or ready
 output changes between clock edges when a reset is asserted. The data outputs
 ``mac_res_data``, ``soft_data``, ``soft_user``, ``soft_interlace``,
@@ -986,21 +985,20 @@ and data holding registers, and the core runs on.
 No port accepts or offers a transfer while the logic behind it is in reset.
 From edge ``A+2`` of the core reset until the logic acts again:
 
-* ``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid`` and ``txbus_out_valid``
-  are low,
+* ``mac_res_valid``, ``mac_cmd_ready`` and ``soft_valid`` are low,
 * ``ant_strobe`` is ignored, so the first strobe sampled at edge ``E+3`` or
   later is sample 0,
 * ``mac_cmd_ready`` is first high after edge ``E+3``, so the first command is
   taken at edge ``E+4`` at the earliest,
-* data outputs carry no meaning while their valid is low. The pass-through
-  data flops have no reset and keep their values, except that the word
-  sampled at edge ``A+1`` can still reach ``txbus_out_data`` with
-  ``txbus_out_valid`` low.
+* data outputs carry no meaning while their valid is low.
 
 A transfer whose handshake completes at edge ``A+1`` or ``A+2`` completes on the
-port, and the reset then discards it with the rest of the state. The
-pass-through passes the word sampled at edge ``A`` and drops those sampled at
-edges ``A+1`` to ``E+2``.
+port, and the reset then discards it with the rest of the state.
+
+The pass-through flops, valid and data, have no reset, so the transmit bus
+passes every word at exactly two cycles through a reset of either domain and
+drops none. Its behaviour after power-up and in test mode is given in the
+Reverse-Link Demodulator Interface, sections 3 and 8.
 
 During a ring reset ``ring_out_valid`` is low from edge ``A+2`` of
 ``ring_clk``, and ``ring_out_data`` reads 0. Ring words sampled at edge ``E+3``
