@@ -337,14 +337,16 @@ by the answer below, with the same delay.
 Word    Bits
 ======  =====================================================================
 0       [15:14] op, [13:12] status, [11:8] node, [7:6] prev, [5:0] 0
-1       Read data [31:16] of the last completed READ
-2       Read data [15:0] of the last completed READ
+1       Read data [31:16]
+2       Read data [15:0]
 ======  =====================================================================
 
 The status gives the fate of this frame, and prev the outcome of the latest
-accepted access whose acknowledge the node has seen. Both are decided when
-word 0 passes the node. Words 1 and 2 carry the read data in every answer,
-whatever its status.
+accepted access whose acknowledge the node has seen. Words 1 and 2 carry the
+read data as it stood when word 0 passed the node, which is the data of the
+last READ completed by then, so both halves come from one READ. Status, prev
+and the read data are all decided when word 0 passes, and the read data is
+carried in every answer, whatever its status.
 
 ==========  ===========  =====================================================
 Field       Value        Meaning
