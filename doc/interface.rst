@@ -430,9 +430,8 @@ host then enumerates again.
 
 Registers are 32 bits at word addresses in the core domain. Unmapped addresses
 read 0 and ignore writes, and the access completes without error. They are
-0x07 to 0x0F, offset 0xF of each user, offsets 0xD and 0xE of each user where
-the user has no such contexts, 0x50 to 0x7F, and ``0x80 + c`` for ``c`` from
-CONTEXTS up to 0x7F. Bits not listed read 0 and ignore writes. The core reset
+0x07 to 0x0F, offsets 0xE and 0xF of each user, 0x50 to 0x7F, and 0xA0 to
+0xFF. Bits not listed read 0 and ignore writes. The core reset
 sets each register to the value given.
 
 7.1 Block registers
@@ -457,8 +456,8 @@ Addr     Name             Access  Reset         Fields and effect
 =======  ===============  ======  ============  ==================================================
 
 A TRACK.log2 value outside 4 to 11 is clamped to that range when written, and
-the register reads back the clamped value. CONTEXT_POS exists for ``c`` below
-CONTEXTS (0x80 to 0x9F at 32 contexts). The position pass of each group writes
+the register reads back the clamped value. CONTEXT_POS exists for the 32
+contexts (0x80 to 0x9F). The position pass of each group writes
 the user's positions one context a cycle, so a read returns those of the chip
 whose group issues or of the next chip, and during a pass some of each. After
 a stop, CONTEXT_POS of the
@@ -490,14 +489,12 @@ Offset   Name             Access  Fields and effect
 0x9      SLOT_POS         RW      [10:0] first chip index ``j0``, [17:16] interlace
                                   ``i0``. A write of 3 to ``i0`` stores 0
 0xA      SCALE            RW      [3:0] data_shift, [11:8] sym_shift (live)
-0xB      CONTEXT_ENABLE   RW      [CPU-1:0] enable of local context ``l`` (live)
+0xB      CONTEXT_ENABLE   RW      [7:0] enable of local context ``l`` (live)
 0xC      OFFSET0          RW      Byte ``b``: offset ``o_c`` of local context ``b``
 0xD      OFFSET1          RW      Byte ``b``: offset of local context ``4 + b``
-0xE      OFFSET2          RW      Byte ``b``: offset of local context ``8 + b``
 =======  ===============  ======  ===================================================
 
-``CPU = CONTEXTS/4`` is 8 at 32 contexts, so OFFSET2 and the upper
-CONTEXT_ENABLE bits read 0 there. PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE
+PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE
 and the offsets are shadow registers, read only when a load of the user is
 applied. The registers marked live act at once and are written while the user
 is stopped.

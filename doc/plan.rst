@@ -25,13 +25,12 @@ The block is one flat hard macro in IHP SG13G2. Its core clock runs at
 Ports, registers and the ring protocol are specified in the Reverse-Link
 Demodulator Interface.
 
-The parameter ``CONTEXTS`` sets the number of finger contexts. A context is one
-finger of one antenna of one user, so each user owns ``CPU = CONTEXTS/4``
-contexts, two antennas of ``F = CONTEXTS/8`` fingers each. The context index is
+The parameter ``CONTEXTS`` gives the number of finger contexts. It is 32, and
+elaboration stops for any other value. A context is one finger of one antenna
+of one user, so each user owns ``CPU = CONTEXTS/4 = 8`` contexts, two antennas
+of ``F = CONTEXTS/8 = 4`` fingers each. The context index is
 ``c = u*CPU + a*F + f`` for user ``u``, antenna ``a`` and finger ``f``, and the
-local index within the user is ``l = a*F + f``. The planned value is 32, so a
-user has eight contexts. The rule that fixes the final value is given in
-section 14.
+local index within the user is ``l = a*F + f``.
 
 1.1 Units
 ---------
@@ -305,8 +304,8 @@ limit follows from the window size:
 * The group is ready once sample ``pos_max(k)`` is written. Its last tap
   normally reads within ``6 x CPU + 4`` cycles of that write (readiness, code
   step and tap register, then its own burst and pairs behind the bursts and
-  pairs of three other users), which is 76 cycles at 48 contexts and less
-  than two strobe periods. So only sample ``pos_max(k) + 1`` can be written
+  pairs of three other users), which is 52 cycles and less than two strobe
+  periods. So only sample ``pos_max(k) + 1`` can be written
   meanwhile. One more sample is allowed for a group delayed by the tail of its
   previous group or by further bursts of other users, which gives a latest
   written sample ``w <= pos_max(k) + 2``.
@@ -339,10 +338,10 @@ lane. An early and late pair therefore counts two.
 ------------------
 
 The two lanes give 176 tap-chip slots a chip, because the window SRAMs are
-written on port B and all cycles are free for reads. The taps used
-are ``3 x CONTEXTS`` a chip, which is 96, 120 or 144. In issue cycles, a user's
-group takes ``CPU/2 + CPU`` cycles, so four users take ``1.5 x CONTEXTS``
-cycles a chip (48, 60 or 72 of 88).
+written on port B and all cycles are free for reads. The taps used are
+``3 x CONTEXTS = 96`` a chip. In issue cycles, a user's group takes
+``CPU/2 + CPU = 12`` cycles, so four users take 48 of the 88 cycles of a
+chip.
 
 6 Lane Pipeline
 ===============
@@ -597,29 +596,27 @@ share that the forward-link scheduler leaves this block. The worst case is four
 users whose half slots end at one strobe, because the last user's burst waits
 behind the other three.
 
-The four ACK words then reach the ACK queue ``CPU/2`` cycles apart. The port
-sends one word a cycle with ``mac_res_ready`` high, so none of them waits
+The four ACK words then reach the ACK queue four cycles (``CPU/2``) apart. The
+port sends one word a cycle with ``mac_res_ready`` high, so none of them waits
 behind another.
 
-The budget for that case is given below. The column for 32 contexts is the
-built configuration. The columns for 40 and 48 contexts are estimates from the
-same cycle counts.
+The budget for that case is given below.
 
-=====================================================  ====  ====  ====
-Step (cycles)                                          32    40    48
-=====================================================  ====  ====  ====
-Strobe registered                                      1     1     1
-Window write and latest-sample update                  1     1     1
-Readiness check and code step                          2     2     2
-Tap register, first pair of the burst in S0            1     1     1
-Bursts of three earlier users (``3 x CPU/2``)          12    15    18
-Own burst up to its last pair (``CPU/2 - 1``)          3     4     5
-S0 of the last pair to the chip result on the bus      11    11    11
-ACK sum registered, compared and pushed                1     1     1
-ACK queue and output register                          2     2     2
-Wait on the port behind earlier ACK words              0     0     0
-Total                                                  34    38    42
-=====================================================  ====  ====  ====
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Strobe registered                                      1
+Window write and latest-sample update                  1
+Readiness check and code step                          2
+Tap register, first pair of the burst in S0            1
+Bursts of three earlier users (``3 x CPU/2``)          12
+Own burst up to its last pair (``CPU/2 - 1``)          3
+S0 of the last pair to the chip result on the bus      11
+ACK sum registered, compared and pushed                1
+ACK queue and output register                          2
+Wait on the port behind earlier ACK words              0
+Total                                                  34
+=====================================================  ======
 
 A user whose ACK chip meets no other user's at the strobe takes 22 cycles. In
 the bench run ack_align the four ACK words of one half slot left 22, 26, 30
@@ -627,17 +624,24 @@ and 34 cycles after the strobe, and the worst latency was 34 cycles. The
 workload run measured 26 cycles.
 
 The budget assumes that each user's previous group has left the pipeline when
-the strobe arrives. The last user's last pair issues ``1.5 x CONTEXTS`` cycles
-after the first burst begins, and its next group can become ready only after
-the 11-cycle drain and the position pass of ``CPU + 2`` cycles. That is 73, 87
-or 101 cycles after the strobe, against cycle 90, in which the next chip's
-sample is first seen. At 48 contexts the last user is therefore up to 11 cycles
-late (estimate), but its burst would wait behind the three other bursts until
-cycle 110 in any case, so the latency does not change. A slip of -1 shortens
-the interval between two on-time samples of a context to 44 cycles once. Slips
-take effect only on chips with ``j mod 16 = 1``, and the spare issue cycles of
-each chip (40, 28 or 16 of 88) clear the backlog within a few chips, well
-before the next ACK chip at ``j mod 16 = 15``.
+the strobe arrives. In the case above the last user's last pair issues 48
+cycles (``1.5 x CONTEXTS``) after the first burst begins, and its next group
+can become ready only after the 11-cycle drain and the position pass of 10
+cycles (``CPU + 2``). That is 73 cycles after the strobe, 17 cycles before
+cycle 90, in which the next chip's sample is first seen. With every user
+issuing a group each chip, a user's next group can therefore be ready at most
+71 cycles after its previous one was.
+
+A slip of -1 shortens the interval between two on-time samples of a context to
+44 cycles once. When that context is the user's latest, the next chip's sample
+is seen at cycle 46, and the user's group for it is up to 27 cycles late. Each
+later chip gives back at least 17 cycles, so the next group is at most 10
+cycles late and the one after it waits for its sample again. Slips take effect
+only on chips with ``j mod N_t = 1`` (section 5.3), so a user has caught up by
+the chip with ``j mod 16 = 3``, at least twelve chips before its next ACK chip
+(``j`` = 1023 or 2047), and slips add nothing to the budget above. The bench run
+slips (four users, every context enabled, TRACK = 0x0000_0004, about 2,400
+chips) measured a worst ACK latency of [slips run: NN cycles].
 
 10 H-ARQ Combiner
 =================
@@ -1279,16 +1283,10 @@ cannot read, and a simulation that ends without counts.
 14 Size
 =======
 
-The finger contexts set the area. CONTEXTS was planned at 32, to be raised to
-40 or 48 after the first synthesis if either came nearer the planned 31,000
-cells. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip miss
-the 96 that the throughput needs. The taps of 48 contexts, 144 a chip, would
-still fit within the 176 slots.
-
-The first synthesis at 32 contexts, a generic Yosys mapping to kit cells at
-the slow corner without scan flops or buffering, gave about 52,400 cells
-(1.08 mm2). That exceeds 31,000 cells already at 32 contexts, so CONTEXTS
-stays 32 and the planned size is corrected. The weighting unit, the
+The finger contexts set the area. The first synthesis at 32 contexts
+(section 1), a generic Yosys mapping to kit cells at the slow corner without
+scan flops or buffering, gave about 52,400 cells (1.08 mm2). That exceeds the
+planned 31,000 cells, so the planned size is corrected. The weighting unit, the
 scheduler, the finger-state file and the decoder take more than half of the
 cells (section 1.1).
 
@@ -1702,5 +1700,4 @@ orientation, scan chains and routing layers) and a utilization script on each
 routed run. For release 1.2's build the scan shift simulation on the final
 database and the four-state simulation give SCAN PASS (8 chains, 13,806 flops shifted) and XPROP PASS, and the
 utilization script gives the figure of section 15.1 against 53%; the same
-script fails on the core_clk spread, 0.517 ns against 0.5 ns (section 12.4). At 40 and
-48 contexts the block has been neither simulated nor synthesized as a whole.
+script fails on the core_clk spread, 0.517 ns against 0.5 ns (section 12.4).
