@@ -228,11 +228,11 @@ Event      4        EVENT                        STATUS.evt_overflow
 Words of one queue leave in the order in which they were pushed. When the
 output register is free, it takes the head of the ACK queue, otherwise of the
 result queue, otherwise of the event queue. A word pushed into an empty queue
-while the output register is free is shown two cycles after its push. A word shown on ``mac_res_data``
-stays there until it is taken, so an ACK that arrives while an RRI word waits
-on the port follows that word. A push into a full queue is dropped and sets the
-queue's sticky overflow flag, also when the queue pops a word in the same
-cycle.
+while the output register is free is shown two cycles after its push. A word
+shown on ``mac_res_data`` stays there until it is taken, so an ACK that arrives
+while an RRI word waits on the port follows that word. A push into a full queue
+is dropped and sets the queue's sticky overflow flag, also when the queue pops
+a word in the same cycle.
 
 5.3 Command words
 -----------------
@@ -259,9 +259,9 @@ sets STATUS.cmd_rejected.
 An ARM applies to the next slots of its interlace that begin at chip 0 after
 it, as the specification's section 10.3 describes. To be sure of the slot that
 an ARM selects, it must be taken at least one chip (88 cycles) before the
-earliest on-time sample of chip 0 of that slot among the user's contexts. An ARM taken closer to the boundary may
-apply to that slot or to the next slot of the same interlace, three slots
-later.
+earliest on-time sample of chip 0 of that slot among the user's contexts. An
+ARM taken closer to the boundary may apply to that slot or to the next slot of
+the same interlace, three slots later.
 
 One stream runs at a time, and up to two STREAM commands wait behind it in
 order. ``mac_cmd_ready`` is low while the command register holds a STREAM that
@@ -409,12 +409,12 @@ edge ``E+5`` on are served normally. The node raises no new request until it
 has seen the acknowledge low.
 
 A ring reset clears the ring node, its address, its prev field and its read
-data, and drops a pending request. An access whose request the core has
-already seen completes, but its outcome is not reported, and no other access
-is made. The address and data
-holding registers keep their values through the ring reset, so the completing
-access uses the address and data that were accepted. The node stays busy while
-an acknowledge from before the ring reset is still high.
+data, and drops a pending request. An access whose request the core has already
+seen completes, but its outcome is not reported, and no other access is made.
+The address and data holding registers keep their values through the ring
+reset, so the completing access uses the address and data that were accepted.
+The node stays busy while an acknowledge from before the ring reset is still
+high.
 
 During the ring reset ``ring_out_valid`` is low from ring edge ``A+2`` and
 ``ring_out_data`` reads 0. Words sampled from ring edge ``E+3`` on are passed on
@@ -457,13 +457,12 @@ Addr     Name             Access  Reset         Fields and effect
 
 A TRACK.log2 value outside 4 to 11 is clamped to that range when written, and
 the register reads back the clamped value. CONTEXT_POS exists for the 32
-contexts (0x80 to 0x9F). The position pass of each group writes
-the user's positions one context a cycle, so a read returns those of the chip
-whose group issues or of the next chip, and during a pass some of each. After
-a stop, CONTEXT_POS of the
-user's contexts is not defined until its next start is applied (section 7.3).
-It can hold the positions of the chip in which the stop was taken, those of
-the next chip, or some of each.
+contexts (0x80 to 0x9F). The position pass of each group writes the user's
+positions one context a cycle, so a read returns those of the chip whose group
+issues or of the next chip, and during a pass some of each. After a stop,
+CONTEXT_POS of the user's contexts is not defined until its next start is
+applied (section 7.3). It can hold the positions of the chip in which the stop
+was taken, those of the next chip, or some of each.
 
 7.2 User registers
 ------------------
@@ -494,10 +493,9 @@ Offset   Name             Access  Fields and effect
 0xD      OFFSET1          RW      Byte ``b``: offset of local context ``4 + b``
 =======  ===============  ======  ===================================================
 
-PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE
-and the offsets are shadow registers, read only when a load of the user is
-applied. The registers marked live act at once and are written while the user
-is stopped.
+PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE and the offsets are shadow
+registers, read only when a load of the user is applied. The registers marked
+live act at once and are written while the user is stopped.
 
 7.3 Starting a user
 -------------------
@@ -514,12 +512,13 @@ A user is started by the sequence below.
 
 The load is requested when sample START_SAMPLE is written, and USER_CTRL then
 reads armed 0. An arm is in time when its USER_CTRL write lands (section 6.4)
-at or before the edge that samples the strobe of sample START_SAMPLE. The load is
-applied once the user's group in flight has drained, which for a stopped user
-is the next cycle, and USER_CTRL then reads active 1. If the count has already
-passed START_SAMPLE, the user stays armed until the 32-bit count comes round
-again, about 29 minutes later. A distance of 1,024 samples (about 0.42 ms)
-leaves ample time for the read and the two writes over the ring.
+at or before the edge that samples the strobe of sample START_SAMPLE. The load
+is applied once the user's group in flight has drained, which for a stopped
+user is the next cycle, and USER_CTRL then reads active 1. If the count has
+already passed START_SAMPLE, the user stays armed until the 32-bit count comes
+round again, about 29 minutes later. A distance of 1,024 samples
+(about 0.42 ms) leaves ample time for the read and the two writes over the
+ring.
 
 The shadow registers are read when the load is applied, not when the sample is
 written. Software therefore writes them before it arms the user and leaves them

@@ -294,9 +294,9 @@ first changes chip ``m+2``. Slips are decided only at chips with
 
 The spread of a user at the readiness of a chip is the largest less the
 smallest of ``pos_c - pos_0``, each a signed 16-bit difference to the user's
-local context 0. If it exceeds 240 half-chips, all taps
-of that group read zero samples and STATUS.spread for the user is set. The
-limit follows from the window size:
+local context 0. If it exceeds 240 half-chips, all taps of that group read zero
+samples and STATUS.spread for the user is set. The limit follows from the
+window size:
 
 * The earliest sample that a group of chip ``k`` reads is the early tap of chip
   ``k-1``. Since a slip is at most +1, ``pos_c(k-1) >= pos_c(k) - 3``, so the
@@ -327,9 +327,9 @@ allows, 120 chips, is wider than a picocell needs.
 
 A context whose CONTEXT_ENABLE bit is 0 advances its position by two samples a
 chip and never slips. It still counts for readiness and spread, and still
-occupies its issue slots. Its window read is
-not made and its sample is taken as zero. Its finger-state entry and tracking
-sum stay zero, and it adds nothing to any channel sum.
+occupies its issue slots. Its window read is not made and its sample is taken
+as zero. Its finger-state entry and tracking sum stay zero, and it adds nothing
+to any channel sum.
 
 TAP_COUNT adds one for each tap of an enabled context that is issued on a
 lane. An early and late pair therefore counts two.
@@ -576,14 +576,14 @@ of the ACK word follow in the next cycle.
 9.4 Engine and result order
 ---------------------------
 
-One sequential engine computes RRI and DRC of all users after that user's
-slot end. Jobs run in order of slot end, lower user first on a tie. A job
-takes 136 cycles and pushes its RRI word and then its DRC word in consecutive
-cycles at its end. With no job waiting, a slot's RRI word is pushed 138 cycles
-after the ACK word of its chip 2047, and its DRC word in the next cycle. Up to
-eight jobs can wait. ACK results enter a separate
-queue and leave ahead of any waiting RRI, DRC or EVENT word. The queues and
-word formats are given in the Reverse-Link Demodulator Interface, section 5.
+One sequential engine computes RRI and DRC of all users after that user's slot
+end. Jobs run in order of slot end, lower user first on a tie. A job takes 136
+cycles and pushes its RRI word and then its DRC word in consecutive cycles at
+its end. With no job waiting, a slot's RRI word is pushed 138 cycles after the
+ACK word of its chip 2047, and its DRC word in the next cycle. Up to eight jobs
+can wait. ACK results enter a separate queue and leave ahead of any waiting
+RRI, DRC or EVENT word. The queues and word formats are given in the
+Reverse-Link Demodulator Interface, section 5.
 
 9.5 ACK latency budget
 ----------------------
@@ -639,8 +639,8 @@ later chip gives back at least 17 cycles, so the next group is at most 10
 cycles late and the one after it waits for its sample again. Slips take effect
 only on chips with ``j mod N_t = 1`` (section 5.3), so a user has caught up by
 the chip with ``j mod 16 = 3``, at least twelve chips before its next ACK chip
-(``j`` = 1023 or 2047), and slips add nothing to the budget above. The bench run
-slips (four users, every context enabled, TRACK = 0x0000_0004, about 2,400
+(``j`` = 1023 or 2047), and slips add nothing to the budget above. The bench
+run slips (four users, every context enabled, TRACK = 0x0000_0004, about 2,400
 chips) measured a worst ACK latency of [slips run: NN cycles].
 
 10 H-ARQ Combiner
@@ -968,9 +968,10 @@ First edge at which logic acts       ``E+3``
 ===================================  ===========================================
 
 The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``
-and, in the ring domain, ``ring_out_valid``) have no asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
-they fall on edge ``A+2`` like the rest of the domain, and no valid or ready
-output changes between clock edges when a reset is asserted. The data outputs
+and, in the ring domain, ``ring_out_valid``) have no asynchronous clear. They
+are cleared through D while ``rst_early_n`` is low, so they fall on edge
+``A+2`` like the rest of the domain, and no valid or ready output changes
+between clock edges when a reset is asserted. The data outputs
 ``mac_res_data``, ``soft_data``, ``soft_user``, ``soft_interlace``,
 ``soft_last`` and ``ring_out_data`` are cleared asynchronously just after edge
 ``A+2``, when their valid is already low.
