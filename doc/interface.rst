@@ -103,20 +103,16 @@ The budgets of the specification assume strobes exactly 44 cycles apart.
 ==================
 
 ``txbus_out_data`` and ``txbus_out_valid`` equal ``txbus_in_data`` and
-``txbus_in_valid`` delayed by exactly two core cycles. Both flop stages are
+``txbus_in_valid`` delayed by exactly two core cycles. Both data stages are
 enabled by their valid, so while ``txbus_out_valid`` is low ``txbus_out_data``
-holds the last word that passed with valid high. The one exception is a core
-reset, after which ``txbus_out_data`` can show the dropped word sampled at edge
-``A+1``. The data flops have no reset,
-and ``txbus_out_data`` is unknown after power-up until the first word has
-passed.
+holds the last word that passed with valid high.
 
-The valid flops are cleared by the core reset, so ``txbus_out_valid`` is low
-from edge ``A+2`` and words in the two stages are dropped. The last word
-passed is the one sampled at edge ``A``, shown after edge ``A+1``. Words
-sampled at edges ``A+1`` to ``E+2`` are dropped, and words sampled from edge
-``E+3`` on pass again, the first shown after edge ``E+4``. A ring reset has no
-effect on the bus.
+The pass-through flops have no reset. Every word passes at exactly two cycles
+whatever the state of ``rst_n``, ``ring_rst_n`` and the core's reset, and no
+word is dropped. After power-up ``txbus_out_valid`` is unknown until the second
+``clk`` edge, after which it follows ``txbus_in_valid`` of two cycles before,
+and ``txbus_out_data`` is unknown until the first word has passed. The bus in
+test mode is given in section 8.
 
 4 Soft-Symbol Port
 ==================
@@ -231,11 +227,12 @@ Event      4        EVENT                        STATUS.evt_overflow
 
 Words of one queue leave in the order in which they were pushed. When the
 output register is free, it takes the head of the ACK queue, otherwise of the
-result queue, otherwise of the event queue. A word shown on ``mac_res_data``
-stays there until it is taken, so an ACK that arrives while an RRI word waits
-on the port follows that word. A push into a full queue is dropped and sets the
-queue's sticky overflow flag, also when the queue pops a word in the same
-cycle.
+result queue, otherwise of the event queue. A word pushed into an empty queue
+while the output register is free is shown two cycles after its push. A word
+shown on ``mac_res_data`` stays there until it is taken, so an ACK that arrives
+while an RRI word waits on the port follows that word. A push into a full queue
+is dropped and sets the queue's sticky overflow flag, also when the queue pops
+a word in the same cycle.
 
 5.3 Command words
 -----------------
@@ -262,14 +259,15 @@ sets STATUS.cmd_rejected.
 An ARM applies to the next slots of its interlace that begin at chip 0 after
 it, as the specification's section 10.3 describes. To be sure of the slot that
 an ARM selects, it must be taken at least one chip (88 cycles) before the
-on-time sample of chip 0 of that slot. An ARM taken closer to the boundary may
-apply to that slot or to the next slot of the same interlace, three slots
-later.
+earliest on-time sample of chip 0 of that slot among the user's contexts. An
+ARM taken closer to the boundary may apply to that slot or to the next slot of
+the same interlace, three slots later.
 
 One stream runs at a time, and up to two STREAM commands wait behind it in
 order. ``mac_cmd_ready`` is low while the command register holds a STREAM that
 finds the wait queue full, and any command behind it waits too. It is also low
-during a core reset and is first high after edge ``E+3``.
+during a core reset, is first high after edge ``E+3``, and is high at all other
+times.
 
 6 Register Ring
 ===============
@@ -339,14 +337,16 @@ by the answer below, with the same delay.
 Word    Bits
 ======  =====================================================================
 0       [15:14] op, [13:12] status, [11:8] node, [7:6] prev, [5:0] 0
-1       Read data [31:16] of the last completed READ
-2       Read data [15:0] of the last completed READ
+1       Read data [31:16]
+2       Read data [15:0]
 ======  =====================================================================
 
 The status gives the fate of this frame, and prev the outcome of the latest
-accepted access whose acknowledge the node has seen. Both are decided when
-word 0 passes the node. Words 1 and 2 carry the read data in every answer,
-whatever its status.
+accepted access whose acknowledge the node has seen. Words 1 and 2 carry the
+read data as it stood when word 0 passed the node, which is the data of the
+last READ completed by then, so both halves come from one READ. Status, prev
+and the read data are all decided when word 0 passes, and the read data is
+carried in every answer, whatever its status.
 
 ==========  ===========  =====================================================
 Field       Value        Meaning
@@ -355,7 +355,7 @@ status      1            Accepted, the access starts after the third word
 status      2            Busy, the previous access is still in progress, no
                          effect
 status      3            Error, the core is in reset, no effect
-prev        0            No access has completed since the ring reset
+prev        0            No access accepted since the ring reset has completed
 prev        1            Done
 prev        3            Error, acknowledged by the core without an access
 ==========  ===========  =====================================================
@@ -370,12 +370,14 @@ seen its acknowledge.
 6.4 Access timing
 -----------------
 
-An accepted access crosses into the core domain by a four-phase handshake. It
-keeps the node busy from the ring cycle after the frame's third word until the
-node sees the acknowledge low again, about six ring cycles. A frame to the
-block that follows an accepted frame directly is therefore answered busy, and
-the host must wait for an answer with status 1 before it counts an access as
-started. Accesses are made in the order in which they were accepted.
+An accepted access crosses into the core domain by a four-phase handshake. Its
+request rises at the ring edge after the one that samples the frame's third
+word, and the node stays busy until it sees the acknowledge low again. At the
+rated clocks a frame to the block whose first word follows the third word of
+an accepted frame after four or fewer idle ring cycles is answered busy, and
+after five or more it finds the node free. The host must wait for an answer
+with status 1 before it counts an access as started. Accesses are made in the
+order in which they were accepted.
 
 The core side of the handshake has the timing below, counted in core cycles
 from the cycle in which the request leaves the core's two-flop synchronizer.
@@ -407,11 +409,12 @@ edge ``E+5`` on are served normally. The node raises no new request until it
 has seen the acknowledge low.
 
 A ring reset clears the ring node, its address, its prev field and its read
-data, and drops a pending request. An access whose request the core has
-already seen completes, and no other access is made. The address and data
-holding registers keep their values through the ring reset, so the completing
-access uses the address and data that were accepted. The node stays busy while
-an acknowledge from before the ring reset is still high.
+data, and drops a pending request. An access whose request the core has already
+seen completes, but its outcome is not reported, and no other access is made.
+The address and data holding registers keep their values through the ring
+reset, so the completing access uses the address and data that were accepted.
+The node stays busy while an acknowledge from before the ring reset is still
+high.
 
 During the ring reset ``ring_out_valid`` is low from ring edge ``A+2`` and
 ``ring_out_data`` reads 0. Words sampled from ring edge ``E+3`` on are passed on
@@ -427,9 +430,8 @@ host then enumerates again.
 
 Registers are 32 bits at word addresses in the core domain. Unmapped addresses
 read 0 and ignore writes, and the access completes without error. They are
-0x07 to 0x0F, offset 0xF of each user, offsets 0xD and 0xE of each user where
-the user has no such contexts, 0x50 to 0x7F, and ``0x80 + c`` for ``c`` from
-CONTEXTS up to 0x7F. Bits not listed read 0 and ignore writes. The core reset
+0x07 to 0x0F, offsets 0xE and 0xF of each user, 0x50 to 0x7F, and 0xA0 to
+0xFF. Bits not listed read 0 and ignore writes. The core reset
 sets each register to the value given.
 
 7.1 Block registers
@@ -454,11 +456,13 @@ Addr     Name             Access  Reset         Fields and effect
 =======  ===============  ======  ============  ==================================================
 
 A TRACK.log2 value outside 4 to 11 is clamped to that range when written, and
-the register reads back the clamped value. CONTEXT_POS exists for ``c`` below
-CONTEXTS (0x80 to 0x9F at 32 contexts). After a stop, CONTEXT_POS of the
-user's contexts is not defined until its next start is applied (section 7.3).
-It can hold the positions of the chip in which the stop was taken, those of
-the next chip, or some of each.
+the register reads back the clamped value. CONTEXT_POS exists for the 32
+contexts (0x80 to 0x9F). The position pass of each group writes the user's
+positions one context a cycle, so a read returns those of the chip whose group
+issues or of the next chip, and during a pass some of each. After a stop,
+CONTEXT_POS of the user's contexts is not defined until its next start is
+applied (section 7.3). It can hold the positions of the chip in which the stop
+was taken, those of the next chip, or some of each.
 
 7.2 User registers
 ------------------
@@ -473,7 +477,8 @@ Offset   Name             Access  Fields and effect
                                   armed. [1] stop: deactivate and disarm at once
 0x0      USER_CTRL        R       [0] armed, [1] active
 0x1      START_SAMPLE     RW      Sample number at which an armed user loads
-0x2      PN_STATE         RW      [14:0] short PN I state, [30:16] short PN Q state
+0x2      PN_STATE         RW      [14:0] short PN I state, [30:16] short PN Q state,
+                                  of chip ``j0`` (Specification, section 4)
 0x3      LC_STATE_LO      RW      Long-code state bits 31:0
 0x4      LC_STATE_HI      RW      [9:0] long-code state bits 41:32
 0x5      MASK_I_LO        RW      Long-code mask I bits 31:0 (live)
@@ -483,17 +488,14 @@ Offset   Name             Access  Fields and effect
 0x9      SLOT_POS         RW      [10:0] first chip index ``j0``, [17:16] interlace
                                   ``i0``. A write of 3 to ``i0`` stores 0
 0xA      SCALE            RW      [3:0] data_shift, [11:8] sym_shift (live)
-0xB      CONTEXT_ENABLE   RW      [CPU-1:0] enable of local context ``l`` (live)
+0xB      CONTEXT_ENABLE   RW      [7:0] enable of local context ``l`` (live)
 0xC      OFFSET0          RW      Byte ``b``: offset ``o_c`` of local context ``b``
 0xD      OFFSET1          RW      Byte ``b``: offset of local context ``4 + b``
-0xE      OFFSET2          RW      Byte ``b``: offset of local context ``8 + b``
 =======  ===============  ======  ===================================================
 
-``CPU = CONTEXTS/4`` is 8 at 32 contexts, so OFFSET2 and the upper
-CONTEXT_ENABLE bits read 0 there. PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE
-and the offsets are shadow registers, read only when a load of the user is
-applied. The registers marked live act at once and are written while the user
-is stopped.
+PN_STATE, LC_STATE, SLOT_POS, START_SAMPLE and the offsets are shadow
+registers, read only when a load of the user is applied. The registers marked
+live act at once and are written while the user is stopped.
 
 7.3 Starting a user
 -------------------
@@ -508,13 +510,15 @@ A user is started by the sequence below.
 2. Read SAMPLE_COUNT and write START_SAMPLE a safe distance ahead of it.
 3. Write USER_CTRL with start set.
 
-The load is requested when sample START_SAMPLE is written, provided the arm has
-taken effect in an earlier cycle, and USER_CTRL then reads armed 0. The load is
-applied once the user's group in flight has drained, which for a stopped user
-is the next cycle, and USER_CTRL then reads active 1. If the count has already
-passed START_SAMPLE, the user stays armed until the 32-bit count comes round
-again, about 29 minutes later. A distance of 1,024 samples (about 0.42 ms)
-leaves ample time for the read and the two writes over the ring.
+The load is requested when sample START_SAMPLE is written, and USER_CTRL then
+reads armed 0. An arm is in time when its USER_CTRL write lands (section 6.4)
+at or before the edge that samples the strobe of sample START_SAMPLE. The load
+is applied once the user's group in flight has drained, which for a stopped
+user is the next cycle, and USER_CTRL then reads active 1. If the count has
+already passed START_SAMPLE, the user stays armed until the 32-bit count comes
+round again, about 29 minutes later. A distance of 1,024 samples
+(about 0.42 ms) leaves ample time for the read and the two writes over the
+ring.
 
 The shadow registers are read when the load is applied, not when the sample is
 written. Software therefore writes them before it arms the user and leaves them
@@ -539,12 +543,14 @@ Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout flow.
 
 With ``test_mode`` 1 and ``scan_en`` 0 (capture) the flops take their
-functional inputs. While ``rst_n`` is low the core is in reset and no port
-offers a transfer. ``rst_n`` is released asynchronously, and words sampled by
-the pass-through from the first edge after it rises pass again with the delay
-of two cycles. Because the clock gates are open, ``txbus_out_data`` then
-follows ``txbus_in_data`` in every cycle and is defined only while
-``txbus_out_valid`` is high. ``test_mode`` is changed only after ``rst_n`` has
+functional inputs. While ``rst_n`` is low the core is in reset, and
+``mac_res_valid``, ``mac_cmd_ready`` and ``soft_valid`` are low. The
+pass-through still passes words at two cycles, also with ``rst_n`` low.
+Because its clock gates are open, ``txbus_out_data`` follows ``txbus_in_data``
+of two cycles before in every cycle and is defined only while
+``txbus_out_valid`` is high. In shift the pass-through flops are on the scan
+chains like every other flop, so the bus carries chain data and no valid
+traffic. ``test_mode`` is changed only after ``rst_n`` has
 held its level for at least three ``clk`` edges, so that the bypass never
 changes the reset state. The registers hold no configuration or state across
 test: after ``test_mode`` falls the core is reset through ``rst_n`` and every
@@ -596,8 +602,10 @@ Start of an armed user                 The user stays armed, and START_SAMPLE as
 Stop during a user's group             No new tap issues, and taps already issued finish.
                                        A chip whose on-time burst was complete produces
                                        its chip result, which reaches the ACK comparator
-                                       and the RRI and DRC bins. A chip whose burst was
-                                       cut produces none
+                                       and the RRI and DRC bins. After the cycle of the
+                                       write, results are neither combined nor counted
+                                       (Specification, section 10.3). A chip whose burst
+                                       was cut produces none
 Start or stop during a combined slot   The user's slot in progress is abandoned. Words
                                        already written stay, and ``filled`` and the slot
                                        position of the region do not advance
@@ -614,9 +622,11 @@ Shadow write while armed               The shadows are read when the load is app
                                        one is not (section 7.3)
 Two starts of one user within 1,000    The RRI and DRC words of the slot that ends before
 cycles                                 the second start are not defined
-Live register write, active user       Takes effect at once. Chips in the lanes at that
-                                       time may use the old or the new value, so their
-                                       results are not defined. Nothing else is affected
+Live register write, active user       The user's results are not defined until its next
+                                       start. Other users are not affected
+TRACK or ACK_THRESHOLD write while     Takes effect at once. A tracking decision or ACK
+users run                              comparison in the cycles of the write may use
+                                       either value, context by context
 STATUS clear as a flag is set          The flag stays set
 TAP_COUNT write as taps issue          The count restarts with the taps of that cycle
 =====================================  ===================================================

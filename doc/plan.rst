@@ -25,13 +25,12 @@ The block is one flat hard macro in IHP SG13G2. Its core clock runs at
 Ports, registers and the ring protocol are specified in the Reverse-Link
 Demodulator Interface.
 
-The parameter ``CONTEXTS`` sets the number of finger contexts. A context is one
-finger of one antenna of one user, so each user owns ``CPU = CONTEXTS/4``
-contexts, two antennas of ``F = CONTEXTS/8`` fingers each. The context index is
+The parameter ``CONTEXTS`` gives the number of finger contexts. It is 32, and
+elaboration stops for any other value. A context is one finger of one antenna
+of one user, so each user owns ``CPU = CONTEXTS/4 = 8`` contexts, two antennas
+of ``F = CONTEXTS/8 = 4`` fingers each. The context index is
 ``c = u*CPU + a*F + f`` for user ``u``, antenna ``a`` and finger ``f``, and the
-local index within the user is ``l = a*F + f``. The planned value is 32, so a
-user has eight contexts. The rule that fixes the final value is given in
-section 14.
+local index within the user is ``l = a*F + f``.
 
 1.1 Units
 ---------
@@ -171,25 +170,37 @@ on-time burst was cut by the stop produces no chip result, while a chip whose
 burst was complete still produces its result. Setting start on an active user
 keeps it running until sample ``S``, after which it is reloaded as above.
 
-The long-code masks, SCALE and CONTEXT_ENABLE are live registers. They take
-effect at once and are written only while the user is stopped. The outcome of a
-write to a live register of an active user is given in the Reverse-Link
-Demodulator Interface, section 9.
+The long-code masks, SCALE and CONTEXT_ENABLE are live registers, which act at
+once and are not loaded by a start. Their use is given in the Reverse-Link
+Demodulator Interface, sections 7.2 and 9.
 
 4 Code Generators
 =================
 
 Each user has one generator, stepped once a user chip. The registers shift
-towards the upper bit and take the feedback bit into bit 0.
+towards the upper bit and take the feedback bit into bit 0, so bit ``k`` of a
+short PN register holds the PN bit of the chip ``k`` chips before the current
+one, and bit 0 that of the current chip. The feedback bits are listed below.
 
 ===========  ======  =============================================================  ================
 Register     Bits    Feedback bit                                                   Output bit
 ===========  ======  =============================================================  ================
-PN I         15      ``s[4]^s[6]^s[7]^s[8]^s[12]^s[14]``                            ``s[0]``
-PN Q         15      ``s[2]^s[3]^s[4]^s[5]^s[9]^s[10]^s[11]^s[14]``                 ``s[0]``
+PN I         15      ``s[1]^s[5]^s[6]^s[7]^s[9]^s[14]``, inverted when              ``s[0]``
+                     ``s[13:0]`` is zero
+PN Q         15      ``s[2]^s[3]^s[4]^s[8]^s[9]^s[10]^s[11]^s[14]``, inverted when  ``s[0]``
+                     ``s[13:0]`` is zero
 Long code    42      XOR of ``L[41-e]`` for ``e`` in {0, 1, 2, 3, 5, 6, 7, 10, 16,  ``parity(L & MASK_I)``,
                      17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35}                    ``parity(L & MASK_Q)``
 ===========  ======  =============================================================  ================
+
+The short PN registers generate the cdma2000 pilot PN sequences, with the
+characteristic polynomials
+P_I(x) = x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+P_Q(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1, and with one 0
+inserted after the run of 14 zeros, so the period is 2^15 chips. The inverted
+feedback inserts the zero, so state 0x4000 is followed by 0x0000, whose current
+chip is the inserted zero, and 0x0000 by 0x0001. Every 15-bit value, 0
+included, is a state of the sequence.
 
 The long-code feedback follows the polynomial
 x^42 + x^35 + x^33 + x^31 + x^27 + x^26 + x^25 + x^22 + x^21 + x^19 + x^18 +
@@ -197,7 +208,9 @@ x^17 + x^16 + x^10 + x^7 + x^6 + x^5 + x^3 + x^2 + x + 1.
 
 The code bits of a chip are ``bI = pnI ^ lcI`` and ``bQ = pnQ ^ lcQ``, taken
 from the state as it stands for that chip. The loaded state is the state of
-chip ``j0``. Each step advances all three registers once and sets
+chip ``j0``, so PN_STATE gives the short PN bits of the user's first chip and
+of the 14 chips before it, the first chip's in bit 0. Any value is allowed.
+Each step advances all three registers once and sets
 ``j = j + 1``. After chip 2047 the index wraps to 0 and ``i = (i + 1) mod 3``.
 
 The generator keeps the code bits of the previous chip beside those of the
@@ -279,10 +292,11 @@ first changes chip ``m+2``. Slips are decided only at chips with
 5.4 Spread limit
 ----------------
 
-The spread of a user is ``max pos_c - min pos_c`` over its contexts, in 16-bit
-differences, at the readiness of a chip. If it exceeds 240 half-chips, all taps
-of that group read zero samples and STATUS.spread for the user is set. The
-limit follows from the window size:
+The spread of a user at the readiness of a chip is the largest less the
+smallest of ``pos_c - pos_0``, each a signed 16-bit difference to the user's
+local context 0. If it exceeds 240 half-chips, all taps of that group read zero
+samples and STATUS.spread for the user is set. The limit follows from the
+window size:
 
 * The earliest sample that a group of chip ``k`` reads is the early tap of chip
   ``k-1``. Since a slip is at most +1, ``pos_c(k-1) >= pos_c(k) - 3``, so the
@@ -290,8 +304,8 @@ limit follows from the window size:
 * The group is ready once sample ``pos_max(k)`` is written. Its last tap
   normally reads within ``6 x CPU + 4`` cycles of that write (readiness, code
   step and tap register, then its own burst and pairs behind the bursts and
-  pairs of three other users), which is 76 cycles at 48 contexts and less
-  than two strobe periods. So only sample ``pos_max(k) + 1`` can be written
+  pairs of three other users), which is 52 cycles and less than two strobe
+  periods. So only sample ``pos_max(k) + 1`` can be written
   meanwhile. One more sample is allowed for a group delayed by the tail of its
   previous group or by further bursts of other users, which gives a latest
   written sample ``w <= pos_max(k) + 2``.
@@ -311,10 +325,11 @@ allows, 120 chips, is wider than a picocell needs.
 5.5 Disabled contexts and tap count
 -----------------------------------
 
-A context whose CONTEXT_ENABLE bit is 0 keeps its position, still counts for
-readiness and spread, and still occupies its issue slots. Its window read is
-not made and its sample is taken as zero. Its finger-state entry and tracking
-sum stay zero, and it adds nothing to any channel sum.
+A context whose CONTEXT_ENABLE bit is 0 advances its position by two samples a
+chip and never slips. It still counts for readiness and spread, and still
+occupies its issue slots. Its window read is not made and its sample is taken
+as zero. Its finger-state entry and tracking sum stay zero, and it adds nothing
+to any channel sum.
 
 TAP_COUNT adds one for each tap of an enabled context that is issued on a
 lane. An early and late pair therefore counts two.
@@ -323,10 +338,10 @@ lane. An early and late pair therefore counts two.
 ------------------
 
 The two lanes give 176 tap-chip slots a chip, because the window SRAMs are
-written on port B and all cycles are free for reads. The taps used
-are ``3 x CONTEXTS`` a chip, which is 96, 120 or 144. In issue cycles, a user's
-group takes ``CPU/2 + CPU`` cycles, so four users take ``1.5 x CONTEXTS``
-cycles a chip (48, 60 or 72 of 88).
+written on port B and all cycles are free for reads. The taps used are
+``3 x CONTEXTS = 96`` a chip. In issue cycles, a user's group takes
+``CPU/2 + CPU = 12`` cycles, so four users take 48 of the 88 cycles of a
+chip.
 
 6 Lane Pipeline
 ===============
@@ -561,12 +576,14 @@ of the ACK word follow in the next cycle.
 9.4 Engine and result order
 ---------------------------
 
-One sequential engine computes RRI and DRC of all users after that user's
-slot end. Jobs run in order of slot end, lower user first on a tie. A job
-takes 136 cycles and pushes its RRI word and then its DRC word in consecutive
-cycles at its end. Up to eight jobs can wait. ACK results enter a separate
-queue and leave ahead of any waiting RRI, DRC or EVENT word. The queues and
-word formats are given in the Reverse-Link Demodulator Interface, section 5.
+One sequential engine computes RRI and DRC of all users after that user's slot
+end. Jobs run in order of slot end, lower user first on a tie. A job takes 136
+cycles and pushes its RRI word and then its DRC word in consecutive cycles at
+its end. With no job waiting, a slot's RRI word is pushed 138 cycles after the
+ACK word of its chip 2047, and its DRC word in the next cycle. Up to eight jobs
+can wait. ACK results enter a separate queue and leave ahead of any waiting
+RRI, DRC or EVENT word. The queues and word formats are given in the
+Reverse-Link Demodulator Interface, section 5.
 
 9.5 ACK latency budget
 ----------------------
@@ -579,29 +596,27 @@ share that the forward-link scheduler leaves this block. The worst case is four
 users whose half slots end at one strobe, because the last user's burst waits
 behind the other three.
 
-The four ACK words then reach the ACK queue ``CPU/2`` cycles apart. The port
-sends one word a cycle with ``mac_res_ready`` high, so none of them waits
+The four ACK words then reach the ACK queue four cycles (``CPU/2``) apart. The
+port sends one word a cycle with ``mac_res_ready`` high, so none of them waits
 behind another.
 
-The budget for that case is given below. The column for 32 contexts is the
-built configuration. The columns for 40 and 48 contexts are estimates from the
-same cycle counts.
+The budget for that case is given below.
 
-=====================================================  ====  ====  ====
-Step (cycles)                                          32    40    48
-=====================================================  ====  ====  ====
-Strobe registered                                      1     1     1
-Window write and latest-sample update                  1     1     1
-Readiness check and code step                          2     2     2
-Tap register, first pair of the burst in S0            1     1     1
-Bursts of three earlier users (``3 x CPU/2``)          12    15    18
-Own burst up to its last pair (``CPU/2 - 1``)          3     4     5
-S0 of the last pair to the chip result on the bus      11    11    11
-ACK sum registered, compared and pushed                1     1     1
-ACK queue and output register                          2     2     2
-Wait on the port behind earlier ACK words              0     0     0
-Total                                                  34    38    42
-=====================================================  ====  ====  ====
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Strobe registered                                      1
+Window write and latest-sample update                  1
+Readiness check and code step                          2
+Tap register, first pair of the burst in S0            1
+Bursts of three earlier users (``3 x CPU/2``)          12
+Own burst up to its last pair (``CPU/2 - 1``)          3
+S0 of the last pair to the chip result on the bus      11
+ACK sum registered, compared and pushed                1
+ACK queue and output register                          2
+Wait on the port behind earlier ACK words              0
+Total                                                  34
+=====================================================  ======
 
 A user whose ACK chip meets no other user's at the strobe takes 22 cycles. In
 the bench run ack_align the four ACK words of one half slot left 22, 26, 30
@@ -609,17 +624,24 @@ and 34 cycles after the strobe, and the worst latency was 34 cycles. The
 workload run measured 26 cycles.
 
 The budget assumes that each user's previous group has left the pipeline when
-the strobe arrives. The last user's last pair issues ``1.5 x CONTEXTS`` cycles
-after the first burst begins, and its next group can become ready only after
-the 11-cycle drain and the position pass of ``CPU + 2`` cycles. That is 73, 87
-or 101 cycles after the strobe, against cycle 90, in which the next chip's
-sample is first seen. At 48 contexts the last user is therefore up to 11 cycles
-late (estimate), but its burst would wait behind the three other bursts until
-cycle 110 in any case, so the latency does not change. A slip of -1 shortens
-the interval between two on-time samples of a context to 44 cycles once. Slips
-take effect only on chips with ``j mod 16 = 1``, and the spare issue cycles of
-each chip (40, 28 or 16 of 88) clear the backlog within a few chips, well
-before the next ACK chip at ``j mod 16 = 15``.
+the strobe arrives. In the case above the last user's last pair issues 48
+cycles (``1.5 x CONTEXTS``) after the first burst begins, and its next group
+can become ready only after the 11-cycle drain and the position pass of 10
+cycles (``CPU + 2``). That is 73 cycles after the strobe, 17 cycles before
+cycle 90, in which the next chip's sample is first seen. With every user
+issuing a group each chip, a user's next group can therefore be ready at most
+71 cycles after its previous one was.
+
+A slip of -1 shortens the interval between two on-time samples of a context to
+44 cycles once. When that context is the user's latest, the next chip's sample
+is seen at cycle 46, and the user's group for it is up to 27 cycles late. Each
+later chip gives back at least 17 cycles, so the next group is at most 10
+cycles late and the one after it waits for its sample again. Slips take effect
+only on chips with ``j mod N_t = 1`` (section 5.3), so a user has caught up by
+the chip with ``j mod 16 = 3``, at least twelve chips before its next ACK chip
+(``j`` = 1023 or 2047), and slips add nothing to the budget above. The bench
+run slips (four users, every context enabled, TRACK = 0x0000_0004, about 2,400
+chips) measured a worst ACK latency of [slips run: NN cycles].
 
 10 H-ARQ Combiner
 =================
@@ -653,8 +675,9 @@ first subpacket of its packet began. An ARM command of region ``r`` with length
 chip 0 after the ARM, at slot positions ``js = 0`` to ``n-1``. With the first
 flag set, ``filled`` is set to 0 when the first of these slots begins.
 
-A word whose ``js`` is at least ``filled`` (as it stood when the slot began) is
-written without reading. Any other word is read, added byte by byte as
+A word is combined and written once, after its fourth symbol. A word whose
+``js`` is at least ``filled`` (as it stood when the slot began) is written
+without reading. Any other word is read, added byte by byte as
 ``sat(old + new, 127)`` and written back. After each combined slot
 ``filled = max(filled, js + 1)``, and after ``js = n-1`` the region is idle. A
 new ARM replaces one that has not finished and takes effect at the next slot
@@ -665,9 +688,12 @@ slot. Symbols of a slot whose region is not armed are discarded.
 
 A slot counts in ``filled`` and advances ``js`` once its last word (chip 2047)
 has been written, a few cycles after that chip's result. A start or a stop of
-the user abandons its slot in progress. Words written before it stay, no
-further word of that slot is written, and neither ``js`` nor ``filled`` of the
-region advances for it.
+the user abandons its slot in progress, and it travels with the chip results.
+Of that slot, the results on the result bus after the cycle of a stop's
+USER_CTRL write, or after the cycle in which a start is applied (section 3.2),
+are neither combined nor counted, although they still reach the decoder.
+Words written before stay, and neither ``js`` nor ``filled`` of the region
+advances for the slot, also when its chip 2047 is among those results.
 
 10.4 Stream-out
 ---------------
@@ -941,11 +967,11 @@ Asynchronous clear released          after ``E+2``
 First edge at which logic acts       ``E+3``
 ===================================  ===========================================
 
-The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``,
-``txbus_out_valid`` and, in the ring domain, ``ring_out_valid``) have no
-asynchronous clear. They are cleared through D while ``rst_early_n`` is low, so
-they fall on edge ``A+2`` like the rest of the domain, and no valid or ready
-output changes between clock edges when a reset is asserted. The data outputs
+The port handshake flops (``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid``
+and, in the ring domain, ``ring_out_valid``) have no asynchronous clear. They
+are cleared through D while ``rst_early_n`` is low, so they fall on edge
+``A+2`` like the rest of the domain, and no valid or ready output changes
+between clock edges when a reset is asserted. The data outputs
 ``mac_res_data``, ``soft_data``, ``soft_user``, ``soft_interlace``,
 ``soft_last`` and ``ring_out_data`` are cleared asynchronously just after edge
 ``A+2``, when their valid is already low.
@@ -964,21 +990,20 @@ and data holding registers, and the core runs on.
 No port accepts or offers a transfer while the logic behind it is in reset.
 From edge ``A+2`` of the core reset until the logic acts again:
 
-* ``mac_res_valid``, ``mac_cmd_ready``, ``soft_valid`` and ``txbus_out_valid``
-  are low,
+* ``mac_res_valid``, ``mac_cmd_ready`` and ``soft_valid`` are low,
 * ``ant_strobe`` is ignored, so the first strobe sampled at edge ``E+3`` or
   later is sample 0,
 * ``mac_cmd_ready`` is first high after edge ``E+3``, so the first command is
   taken at edge ``E+4`` at the earliest,
-* data outputs carry no meaning while their valid is low. The pass-through
-  data flops have no reset and keep their values, except that the word
-  sampled at edge ``A+1`` can still reach ``txbus_out_data`` with
-  ``txbus_out_valid`` low.
+* data outputs carry no meaning while their valid is low.
 
 A transfer whose handshake completes at edge ``A+1`` or ``A+2`` completes on the
-port, and the reset then discards it with the rest of the state. The
-pass-through passes the word sampled at edge ``A`` and drops those sampled at
-edges ``A+1`` to ``E+2``.
+port, and the reset then discards it with the rest of the state.
+
+The pass-through flops, valid and data, have no reset, so the transmit bus
+passes every word at exactly two cycles through a reset of either domain and
+drops none. Its behaviour after power-up and in test mode is given in the
+Reverse-Link Demodulator Interface, sections 3 and 8.
 
 During a ring reset ``ring_out_valid`` is low from edge ``A+2`` of
 ``ring_clk``, and ``ring_out_data`` reads 0. Ring words sampled at edge ``E+3``
@@ -1259,16 +1284,10 @@ cannot read, and a simulation that ends without counts.
 14 Size
 =======
 
-The finger contexts set the area. CONTEXTS was planned at 32, to be raised to
-40 or 48 after the first synthesis if either came nearer the planned 31,000
-cells. The value 24 is not used, because ``3 x 24 = 72`` tap-chips a chip miss
-the 96 that the throughput needs. The taps of 48 contexts, 144 a chip, would
-still fit within the 176 slots.
-
-The first synthesis at 32 contexts, a generic Yosys mapping to kit cells at
-the slow corner without scan flops or buffering, gave about 52,400 cells
-(1.08 mm2). That exceeds 31,000 cells already at 32 contexts, so CONTEXTS
-stays 32 and the planned size is corrected. The weighting unit, the
+The finger contexts set the area. The first synthesis at 32 contexts
+(section 1), a generic Yosys mapping to kit cells at the slow corner without
+scan flops or buffering, gave about 52,400 cells (1.08 mm2). That exceeds the
+planned 31,000 cells, so the planned size is corrected. The weighting unit, the
 scheduler, the finger-state file and the decoder take more than half of the
 cells (section 1.1).
 
@@ -1682,5 +1701,4 @@ orientation, scan chains and routing layers) and a utilization script on each
 routed run. For release 1.2's build the scan shift simulation on the final
 database and the four-state simulation give SCAN PASS (8 chains, 13,806 flops shifted) and XPROP PASS, and the
 utilization script gives the figure of section 15.1 against 53%; the same
-script fails on the core_clk spread, 0.517 ns against 0.5 ns (section 12.4). At 40 and
-48 contexts the block has been neither simulated nor synthesized as a whole.
+script fails on the core_clk spread, 0.517 ns against 0.5 ns (section 12.4).
