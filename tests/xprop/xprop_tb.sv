@@ -118,6 +118,10 @@ module xprop_tb;
 
     // Each domain's outputs are checked from the third edge after its pin
     // falls, which is when the port flops have been cleared through D.
+    // txbus_out_valid has no reset and shows txbus_in_valid of two edges
+    // before, so it is checked where that input was known.
+    logic [1:0] pass_valid_known = 2'b00;
+
     always @(posedge clk) begin
         core_edges++;
         if (core_edges > ACT_EDGES) begin
@@ -125,10 +129,13 @@ module xprop_tb;
             check_known("mac_cmd_ready",   8'(mac_cmd_ready),   1);
             check_known("soft_valid",      8'(soft_valid),      1);
             check_known("soft_last",       8'(soft_last),       1);
-            check_known("txbus_out_valid", 8'(txbus_out_valid), 1);
+            if (pass_valid_known[1]) begin
+                check_known("txbus_out_valid", 8'(txbus_out_valid), 1);
+            end
             check_known("scan_out",        scan_out,            7);
             core_checked++;
         end
+        pass_valid_known = {pass_valid_known[0], !$isunknown(txbus_in_valid)};
     end
 
     always @(posedge ring_clk) begin
