@@ -1585,6 +1585,57 @@ def run_test_mode():
     return run
 
 
+SLIPS_START = 150
+SLIPS_CHIP = 723
+SLIPS_CHIPS = 2400
+
+
+def run_slips():
+    run = Run("slips", 25)
+    run.passthru(1)
+    run.enum()
+    globals_setup(run, track_log2=4, track_threshold=0)
+
+    # Every user has the same paths, so all 32 contexts fall due together.
+    # The samples are noise alone: with threshold 0 nearly every tracking
+    # decision slips a context one way or the other.
+    paths = random_paths(run.rng)
+    starts = {user: SLIPS_START for user in range(4)}
+    setup_users(run, range(4), starts, SLIPS_CHIP, 0,
+                paths={user: paths for user in range(4)})
+    run.epoch.links.clear()
+    run.epoch.noise = 24.0
+
+    run.at(SLIPS_START + 2 * SLIPS_CHIPS + 120)
+    run.pause()
+    for context in range(CONTEXTS):
+        run.read(REG_CONTEXT_POS + context)
+    run.resume()
+    run.read(REG_STATUS)
+    run.read(REG_USER_ACTIVE)
+    run.end()
+    return run
+
+
+def check_slips(run):
+    """The run must slip often and give every user ACKs after slips."""
+    model = run.epochs[0].model
+    decisions = 4 * PER_USER * (SLIPS_CHIPS // 16)
+    slips = len(model.slips)
+    print(f"slips: {slips} slips of about {decisions} tracking decisions")
+    if slips < decisions // 2:
+        raise SystemExit(f"slips: only {slips} slips of about {decisions}")
+    for user in range(4):
+        times = [entry["sample"] for entry in model.slips
+                 if entry["user"] == user]
+        acks = [entry["sample"] for entry in model.acks
+                if entry["user"] == user]
+        print(f"slips: user {user}, {len(times)} slips, ACKs at samples "
+              + " ".join(str(sample) for sample in acks))
+        if len(acks) < 2 or not times or min(times) > acks[-1]:
+            raise SystemExit(f"slips: user {user} has no ACK after its slips")
+
+
 RUNS = {
     "workload": run_workload,
     "ack_align": run_ack_align,
@@ -1598,6 +1649,7 @@ RUNS = {
     "passthru": run_passthru,
     "harq_regions": run_harq_regions,
     "test_mode": run_test_mode,
+    "slips": run_slips,
 }
 
 
@@ -1612,6 +1664,8 @@ def main():
     for name in options.runs:
         run = RUNS[name]()
         write_run(run, os.path.join(options.out, name))
+        if name == "slips":
+            check_slips(run)
         for kind, (count, match) in report(run, sys.stdout).items():
             totals.setdefault(kind, [0, 0])
             totals[kind][0] += count
