@@ -103,8 +103,8 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan scan pdn place cts grt drt eco pins portclk final gds views check image \
-	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test gate-test gate-probe gate-equiv \
-	activity pn-check pn-model pn-rtl FORCE
+	route-image early signoff own-checks clean ci ci-function rf-equiv rf-test ring-test gate-test gate-probe gate-equiv \
+	activity pn-check pn-model pn-rtl contexts-check FORCE
 
 all: gds
 
@@ -432,6 +432,28 @@ pn-rtl:
 	grep -q "^PN RTL PASS" $(PN_TEST_DIR)/run.log
 
 # ----------------------------------------------------------------------------
+# Ring node answers
+# ----------------------------------------------------------------------------
+# The ring node alone against a core-side responder, with READs followed by
+# another frame at every phase of the core clock. RING_RTL names the node
+# under test, so that a changed copy can be checked.
+RING_RTL      ?= rtl/rld_ring_node.sv
+RING_TEST_DIR := build/ring_test
+
+ring-test:
+	rm -rf $(RING_TEST_DIR)
+	mkdir -p $(RING_TEST_DIR)
+	start=$$(date +%s); \
+	verilator --binary --assert --timing -j 2 --timescale 1ns/1ps -Wno-LATCH -Wno-WIDTHEXPAND \
+	    --top-module ring_answer_tb -Mdir $(RING_TEST_DIR)/obj -o ring_answer_tb \
+	    $(RING_RTL) rtl/rld_sync.sv tests/ring/ring_answer_tb.sv \
+	    > $(RING_TEST_DIR)/build.log 2>&1 || { tail -20 $(RING_TEST_DIR)/build.log; exit 1; }; \
+	timeout 300 $(RING_TEST_DIR)/obj/ring_answer_tb 2>&1 | tee $(RING_TEST_DIR)/run.log \
+	    | grep -E "^(FIGURE|ANSWER|RING|core)"; \
+	grep -q "^RING ANSWER PASS" $(RING_TEST_DIR)/run.log; \
+	echo "ring-test took $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
 # Clock-gate enables
 # ----------------------------------------------------------------------------
 # The bench of design.json with the RTL's assertions on, in each of its runs,
@@ -560,7 +582,7 @@ ci-function:
 	$(SIGNOFF) run signoff/rld.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	--out build/signoff/ci_function
 
-ci: ci-function pn-check place check early rf-equiv rf-test gate-test gate-probe gate-equiv contexts-check
+ci: ci-function pn-check place check early rf-equiv rf-test ring-test gate-test gate-probe gate-equiv contexts-check
 
 clean:
 	rm -rf $(BUILD)
