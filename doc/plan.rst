@@ -639,9 +639,10 @@ later chip gives back at least 17 cycles, so the next group is at most 10
 cycles late and the one after it waits for its sample again. Slips take effect
 only on chips with ``j mod N_t = 1`` (section 5.3), so a user has caught up by
 the chip with ``j mod 16 = 3``, at least twelve chips before its next ACK chip
-(``j`` = 1023 or 2047), and slips add nothing to the budget above. The bench
-run slips (four users, every context enabled, TRACK = 0x0000_0004, about 2,400
-chips) measured a worst ACK latency of [slips run: NN cycles].
+(``j`` = 1023 or 2047), and slips add nothing to the budget above. The second
+epoch of the bench run tracking has four users on one set of paths, every
+context enabled and TRACK = 0x0000_0004 on noise for 2,400 chips (4,426 slips
+in the model). The run's worst ACK latency, over both epochs, is 30 cycles.
 
 10 H-ARQ Combiner
 =================
@@ -1666,7 +1667,9 @@ start_phase       Starts at programmed sample counts with ring writes at
                   and a write of start and stop together to a running user
 tracking          Fingers placed a half chip and a whole chip off the path,
                   slips checked against the model, periods up to 2,048 chips,
-                  samples of -128 and saturating pilot sums
+                  samples of -128 and saturating pilot sums, then after a
+                  core reset four users on one set of paths with all 32
+                  contexts enabled and a slip nearly every 16 chips
 passthru          The two-cycle pass-through, also checked in all other runs
 harq_regions      Multi-slot subpackets over all twelve regions and six SRAMs,
                   ARMs in mid-slot, a blocked command port

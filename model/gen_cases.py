@@ -999,6 +999,11 @@ def run_tracking():
         assert run.now() < base + 59, f"{run.name}: pilot user armed too late"
     run.at(5560)
     run.read(REG_STATUS)
+
+    # frequent slips of all 32 contexts after a core reset
+    run.core_reset(40)
+    run.wait_reset()
+    slips_phase(run)
     run.end()
     return run
 
@@ -1590,10 +1595,9 @@ SLIPS_CHIP = 723
 SLIPS_CHIPS = 2400
 
 
-def run_slips():
-    run = Run("slips", 25)
-    run.passthru(1)
-    run.enum()
+def slips_phase(run):
+    """Four users on one set of paths, every context enabled and a slip
+    decided nearly every 16 chips, in an epoch of their own."""
     globals_setup(run, track_log2=4, track_threshold=0)
 
     # Every user has the same paths, so all 32 contexts fall due together.
@@ -1613,13 +1617,11 @@ def run_slips():
     run.resume()
     run.read(REG_STATUS)
     run.read(REG_USER_ACTIVE)
-    run.end()
-    return run
 
 
 def check_slips(run):
-    """The run must slip often and give every user ACKs after slips."""
-    model = run.epochs[0].model
+    """The slips epoch must slip often and give every user ACKs after slips."""
+    model = run.epochs[-1].model
     decisions = 4 * PER_USER * (SLIPS_CHIPS // 16)
     slips = len(model.slips)
     print(f"slips: {slips} slips of about {decisions} tracking decisions")
@@ -1649,7 +1651,6 @@ RUNS = {
     "passthru": run_passthru,
     "harq_regions": run_harq_regions,
     "test_mode": run_test_mode,
-    "slips": run_slips,
 }
 
 
@@ -1664,7 +1665,7 @@ def main():
     for name in options.runs:
         run = RUNS[name]()
         write_run(run, os.path.join(options.out, name))
-        if name == "slips":
+        if name == "tracking":
             check_slips(run)
         for kind, (count, match) in report(run, sys.stdout).items():
             totals.setdefault(kind, [0, 0])
