@@ -761,7 +761,11 @@ stand-in for ``rld_top`` that holds both the gated core and the release 1.2
 core, fed with the same inputs. At every falling ``clk`` edge it compares all
 ports and every gated register group, the finger-state entries and read
 selects included. Comparison pauses while ``test_mode`` is high and until
-the next core reset, and ``core_rdata`` until the next read. The
+the next core reset, and ``core_rdata`` until the next read. Both checks
+take release 1.2 with the later functional mends applied
+(``tests/gating/mends.patch``: short PN taps, pass-through valids, ring
+answer data and the contexts check), so that the gates are the only
+difference. The
 equivalence check (``make gate-equiv``) builds for each changed unit a miter
 of the unit against its release 1.2 source. The clock, both resets and every
 input are free in every solver step, ``test_mode`` is tied low, and
