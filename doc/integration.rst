@@ -22,13 +22,14 @@ register ring. Its function is given in the Reverse-Link Demodulator
 Specification and its ports, registers and protocols in the Reverse-Link
 Demodulator Interface.
 
-These notes describe release 1.2. Every figure in them comes from one
-build and its sign-off run: run 018, a build of commit ``e3be5b0`` from an empty build folder with ``make views THREADS=8`` (its views committed as ``398ae4d``), and the sign-off run of ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at ``398ae4d`` on a second such build, equal to the first byte for byte at every stage. A figure is the flow's own unless
-the sign-off run is named. The tables taken from the database were printed
-by ``scripts/integration_figures.tcl`` on the build's final database, with
-the final stage's extraction where a corner is named, and the model
-comparison by ``make model-check`` on the build's views. Earlier releases
-and the runs that led here are recorded in the runs folder, not here.
+These notes describe run 020, a build of commit ``5ea78a1`` from an empty
+build folder with ``make views THREADS=8``, and the sign-off run of that
+build. A figure is the flow's own unless the sign-off run is named. The
+tables taken from the database were printed by
+``scripts/integration_figures.tcl`` on the build's final database, with the
+final stage's extraction where a corner is named, and the model comparison
+by ``make model-check`` on the build's views. The runs that led to this
+build are recorded in the runs folder, not here.
 
 1.1 Outline
 -----------
@@ -43,7 +44,7 @@ Core  1997.76     3224.34      20.16, 18.90
 ====  ==========  ===========  ===============
 
 This is the outline frozen with the RTL, a 1.6:1 rectangle with its long
-side north-south. The build fills it to 51.76%, standard cells and
+side north-south. The build fills it to 51.81%, standard cells and
 SRAMs over the core, by ``scripts/check_layout_targets.tcl`` of the
 project's own checks on the final database (at most 53%). The tables of
 sections 1.2, 2, 5 and 6 are printed by the command below. With
@@ -191,30 +192,34 @@ where 16 chip straps of the net cross its 27 TopMetal1 straps (VDD at y =
 than 200 um needs the analysis again. The results of the ir check are
 listed below.
 
-===  ==========  =========  =========  ==================
-Net  Worst (mV)  Worst (%)  Limit (%)  Worst at x, y (um)
-===  ==========  =========  =========  ==================
-VDD  1.03        0.086      3          1199.76, 2539.65
-VSS  1.06        0.088      3          1217.04, 1690.05
-===  ==========  =========  =========  ==================
+===  ================  =================  =========  ============================
+Net  Worst (mV)        Worst (%)          Limit (%)  Worst at x, y (um)
+===  ================  =================  =========  ============================
+VDD  [SIGNOFF: 1.03]   [SIGNOFF: 0.086]   3          [SIGNOFF: 1199.76, 2539.65]
+VSS  [SIGNOFF: 1.06]   [SIGNOFF: 0.088]   3          [SIGNOFF: 1217.04, 1690.05]
+===  ================  =================  =========  ============================
 
-The worst point of VDD lies at ``clktree_1_7`` and that of VSS at ``clktree_2_40``, buffers of the ``core_clk`` network.
+The worst point of VDD lies at [SIGNOFF: ``clktree_1_7``] and that of VSS
+at [SIGNOFF: ``clktree_2_40``], buffers of the ``core_clk`` network.
 
 The power of the same analysis is listed below by group. It covers the
 workload run at the typical corner, without glitch power.
 
-=============  ==========
+=============  ================
 Group          Power (mW)
-=============  ==========
-Sequential     41.68
-Combinational  6.85
-Clock          28.68
-SRAM macros    1.53
-Total          78.73
-=============  ==========
+=============  ================
+Sequential     [SIGNOFF: 41.68]
+Combinational  [SIGNOFF: 6.85]
+Clock          [SIGNOFF: 28.68]
+SRAM macros    [SIGNOFF: 1.53]
+Total          [SIGNOFF: 78.73]
+=============  ================
 
-The workload run lasts 1,875,688 ns, with 100% annotated of 298,158 pins. Of the total, 58.11 mW is internal, 20.60 mW switching and 0.02 mW leakage power. The SRAM figure rests on the kit's scalar power values
-(section 8.2), so it is an estimate.
+The workload run lasts [SIGNOFF: 1,875,688 ns], with
+[SIGNOFF: 100% annotated of 298,158 pins]. Of the total,
+[SIGNOFF: 58.11 mW] is internal, [SIGNOFF: 20.60 mW] switching and
+[SIGNOFF: 0.02 mW] leakage power. The SRAM figure rests on the kit's scalar
+power values (section 8.2), so it is an estimate.
 
 3 Clocks
 ========
@@ -242,15 +247,24 @@ Both clocks must run during reset.
 3.2 The core_clk network
 ------------------------
 
-``core_clk`` is a network of the flow's own design (Reverse-Link
-Demodulator Specification, section 12.4): every register reaches the
-``clk`` pin through the same number of cells, a root buffer at the pin, a
-trunk, a top buffer, upper levels, a bottom buffer and a leaf driver, which
-is either a clock buffer over up to 8 ungated registers or a copy of the
-register's clock gate over up to 3 of its registers. The SRAM clock pins
-have branches of their own from the root. In the release's build the tree stage made 1,175 leaf buffers (sg13g2_buf_4) over the ungated registers, 1,829 gated leaf drivers (140 clock gates and 1,689 copies), 445 bottom buffers (sg13g2_buf_8), 67 buffers and 74 repeaters (sg13g2_buf_16) in three levels above them, a root buffer, a trunk of two repeaters and two sg13g2_buf_8 pads ahead of the top buffer, and four SRAM branches of 12 repeaters, 4 drivers and 11 pads. The ECO added 64 sg13g2_buf_8 below clock gates whose register clock pins it found over 0.150 ns of slew at the slow corner. ``ring_clk``,
-whose registers sit together in the ring node, has a tree of the tree
-builder's.
+``core_clk`` is a network of the flow's own design (Reverse-Link Demodulator
+Specification, section 12.4): every register reaches the ``clk`` pin through
+the same number of cells, a root buffer at the pin, a trunk, a top buffer,
+upper levels, a bottom buffer and a leaf driver, which is either a clock
+buffer over up to 8 ungated registers or a copy of the register's clock gate
+over up to 3 of its registers. The SRAM clock pins have branches of their
+own from the root. The tree stage made 541 leaf buffers (sg13g2_buf_4) over
+the ungated registers, 4,394 gated leaf drivers (327 clock gates and 4,067
+copies) and 652 bottom buffers (sg13g2_buf_8). Above them stand the top
+buffer and three levels, 99 buffers and 98 repeaters (sg13g2_buf_16) in all,
+with one repeater on every link. The trunk holds a root buffer, two
+repeaters and one sg13g2_buf_8 pad ahead of the top buffer, and the four
+SRAM branches hold 12 repeaters, 4 drivers and 11 pads. No cell stands below
+a leaf driver. The ECO resizes a leaf buffer whose register clock pins read
+over 0.150 ns of slew at the slow corner, and leaves a clock gate's net as
+it is because the gate has one size. In this build it resized none, and the
+gates' nets left over the limit are given in section 9. ``ring_clk``, whose
+registers sit together in the ring node, has a tree of the tree builder's.
 
 3.3 Insertion delay
 -------------------
@@ -270,38 +284,48 @@ single-port and the two dual-port SRAMs.
 ========  ======  ========  ======  =====  ========  =========  ========
 Clock     Corner  Sinks     Derate  Pins   Min (ns)  Mean (ns)  Max (ns)
 ========  ======  ========  ======  =====  ========  =========  ========
-core_clk  slow    register  late    13648  2.162     2.387      2.679
-core_clk  slow    register  early   13648  1.956     2.159      2.424
-core_clk  slow    sram      late    10     1.404     1.514      1.616
-core_clk  slow    sram      early   10     1.270     1.369      1.462
-ring_clk  slow    register  late    158    0.585     0.591      0.603
-ring_clk  slow    register  early   158    0.529     0.535      0.545
-core_clk  fast    register  late    13648  0.953     1.053      1.201
-core_clk  fast    register  early   13648  0.863     0.952      1.087
-core_clk  fast    sram      late    10     0.672     0.710      0.741
-core_clk  fast    sram      early   10     0.608     0.642      0.670
-ring_clk  fast    register  late    158    0.242     0.247      0.256
-ring_clk  fast    register  early   158    0.219     0.224      0.232
+core_clk  slow    register  late    13648  2.085     2.466      2.794
+core_clk  slow    register  early   13648  1.886     2.231      2.528
+core_clk  slow    sram      late    10     1.295     1.446      1.533
+core_clk  slow    sram      early   10     1.171     1.308      1.387
+ring_clk  slow    register  late    190    0.588     0.604      0.616
+ring_clk  slow    register  early   190    0.532     0.547      0.558
+core_clk  fast    register  late    13648  0.938     1.103      1.258
+core_clk  fast    register  early   13648  0.849     0.998      1.138
+core_clk  fast    sram      late    10     0.621     0.672      0.703
+core_clk  fast    sram      early   10     0.562     0.608      0.636
+ring_clk  fast    register  late    190    0.236     0.252      0.264
+ring_clk  fast    register  early   190    0.214     0.228      0.239
 ========  ======  ========  ======  =====  ========  =========  ========
 
-At the slow corner with the late derate the ``core_clk`` registers arrive from 2.162 to 2.679 ns (mean 2.387 ns); the SRAM clock pins lead that mean by 0.771 to 0.983 ns at the slow corner and 0.312 to 0.381 ns at the fast corner. The SRAM input hold needs 0.84 and 0.35 ns (Reverse-Link Demodulator Specification, section 11.2): the window pair, whose clock pins arrive latest, leads by less at both corners, and hold at the SRAM inputs is met by the timing of section 8 instead (the lead is set on the tree stage's estimates, see section 9).
+At the slow corner with the late derate the ``core_clk`` registers arrive
+from 2.085 to 2.794 ns (mean 2.466 ns). The SRAM clock pins lead that mean
+by 0.933 to 1.171 ns at the slow corner and by 0.400 to 0.482 ns at the
+fast corner (late derate on both sides). The H-ARQ pair ``u_harq4`` and
+``u_harq5``, whose clock pins arrive latest, leads by the least at both
+corners, which is more than the 0.84 and 0.35 ns that the SRAM input hold
+needs (Reverse-Link Demodulator Specification, section 11.2).
 
 The port budgets count from the mean arrival that the sign-off command's
 procedures find. The sign-off clocks check gives it below, with the port
 register farthest from it.
 
-============  =======  =========  ==============  =======================  ==========
-Clock         Corner   Mean (ns)  Port registers  Farthest from mean (ns)  Limit (ns)
-============  =======  =========  ==============  =======================  ==========
-``core_clk``  Slow     2.273      467             0.278                    0.5
-``core_clk``  Typical  1.458      467             0.169                    0.5
-``core_clk``  Fast     1.002      467             0.106                    0.5
-``ring_clk``  Slow     0.563      35              0.011                    1.5
-``ring_clk``  Typical  0.356      35              0.010                    1.5
-``ring_clk``  Fast     0.235      35              0.009                    1.5
-============  =======  =========  ==============  =======================  ==========
+============  =======  ================  ==============  =======================  ==========
+Clock         Corner   Mean (ns)         Port registers  Farthest from mean (ns)  Limit (ns)
+============  =======  ================  ==============  =======================  ==========
+``core_clk``  Slow     [SIGNOFF: 2.273]  [SIGNOFF: 467]  [SIGNOFF: 0.278]         0.5
+``core_clk``  Typical  [SIGNOFF: 1.458]  [SIGNOFF: 467]  [SIGNOFF: 0.169]         0.5
+``core_clk``  Fast     [SIGNOFF: 1.002]  [SIGNOFF: 467]  [SIGNOFF: 0.106]         0.5
+``ring_clk``  Slow     [SIGNOFF: 0.563]  [SIGNOFF: 35]   [SIGNOFF: 0.011]         1.5
+``ring_clk``  Typical  [SIGNOFF: 0.356]  [SIGNOFF: 35]   [SIGNOFF: 0.010]         1.5
+``ring_clk``  Fast     [SIGNOFF: 0.235]  [SIGNOFF: 35]   [SIGNOFF: 0.009]         1.5
+============  =======  ================  ==============  =======================  ==========
 
-The farthest ``core_clk`` port register is ``u_passthru.txbus_out_data[85]`` at every corner. The worst clock slew is 93.37 ps at the typical corner (at most 150 ps). The mean here carries no derate, so it lies below the late-derated mean of the table above.
+The farthest ``core_clk`` port register is
+[SIGNOFF: ``u_passthru.txbus_out_data`` bit 85, at every corner]. The worst
+clock slew is [SIGNOFF: 93.37 ps] at the typical corner (at most 150 ps).
+The mean here carries no derate, so it lies below the late-derated mean of
+the table above.
 
 The SRAM clock pins are given an early arrival on purpose, which covers the
 hold requirement of the SRAM inputs (Reverse-Link Demodulator Specification,
@@ -331,9 +355,9 @@ may still sample it. One access takes about six ring cycles. Inside the
 block, every path between the two clocks is bounded to one core period
 (9.2477 ns) without clock latency and has no hold check. These paths need no
 constraint at chip level beyond treating ``clk`` and ``ring_clk`` as
-asynchronous. The sign-off crossings check passed (111 crossings, 8 of 8 items). It
-checks structure only, and the stability of the held words rests on the
-testbench.
+asynchronous. The sign-off crossings check [SIGNOFF: passed (111
+crossings, 8 of 8 items)]. It checks structure only, and the stability of
+the held words rests on the testbench.
 
 4 Resets
 ========
@@ -418,25 +442,25 @@ edge.
 =====  =========  =====  ====================  ==============  ===============
 Chain  Clock pin  Flops  Buffers on the chain  scan_in x (um)  scan_out x (um)
 =====  =========  =====  ====================  ==============  ===============
-0      clk        1949   54                    174.72          176.16
-1      clk        1951   53                    459.84          461.28
-2      clk        1949   63                    744.96          746.40
-3      clk        1950   63                    1064.64         1066.08
-4      clk        1950   47                    1290.72         1292.16
-5      clk        1950   72                    1575.84         1577.28
-6      clk        1949   29                    1860.96         1862.40
-7      ring_clk   158    3                     714.72          716.16
+0      clk        1949   44                    174.72          176.16
+1      clk        1951   47                    459.84          461.28
+2      clk        1949   56                    744.96          746.40
+3      clk        1950   42                    1064.64         1066.08
+4      clk        1950   49                    1290.72         1292.16
+5      clk        1950   34                    1575.84         1577.28
+6      clk        1949   43                    1860.96         1862.40
+7      ring_clk   190    3                     714.72          716.16
 =====  =========  =====  ====================  ==============  ===============
 
-The scan shift simulation of the project's own checks
-(``scripts/scan_shift_sim``) shifted through all eight chains on the final
-database and passed. A load of the longest chain takes 1,951 shift cycles.
-No chain ends on the first stage of a synchronizer. The SRAMs are not in
-the chains, and their BIST pins are tied off.
+The chains hold 13,838 flops. The scan shift simulation of the project's own
+checks (``scripts/scan_shift_sim``) shifted through all eight chains on the
+final database and [SIGNOFF: passed]. A load of the longest chain takes
+1,951 shift cycles. No chain ends on the first stage of a synchronizer. The
+SRAMs are not in the chains, and their BIST pins are tied off.
 
 Only the ``func`` and ``shift`` modes are constrained. A capture cycle, with
 ``scan_en`` low and ``test_mode`` high, is not timed as a mode of its own, and
-no ATPG pattern set or fault coverage figure exists in this release.
+no ATPG pattern set or fault coverage figure exists for this build.
 
 6 Pass-Through Bus
 ==================
@@ -468,19 +492,19 @@ stage's flop to its pin, through the buffers on the way.
 ==========  =====  ==================  ================
 Stage       Flops  x (um)              y (um)
 ==========  =====  ==================  ================
-East data   128    1964.64 to 2000.64  283.50 to 446.04
+East data   128    1964.64 to 2000.64  287.28 to 446.04
 East valid  1      2000.16             446.04
-West data   128    20.16 to 57.12      752.22 to 914.76
+West data   128    20.16 to 57.12      733.32 to 914.76
 West valid  1      55.68               914.76
 ==========  =====  ==================  ================
 
 ==========  =====  ==========================  ===================================
 Stage       Flops  Farthest from its pin (um)  Longest routed wire to its pin (um)
 ==========  =====  ==========================  ===================================
-East data   128    68.01                       269.18
-East valid  1      35.01                       714.51
-West data   128    68.73                       264.43
-West valid  1      67.29                       205.51
+East data   128    68.01                       277.42
+East valid  1      35.01                       711.72
+West data   128    68.73                       291.34
+West valid  1      67.29                       218.18
 ==========  =====  ==========================  ===================================
 
 Each flop stands at most 68.73 um from its pin, against 100 um aimed at.
@@ -492,9 +516,9 @@ The stage-to-stage path crosses the south band in one cycle.
 ==================  ================  ===============  ================  ===============
 Segment             Setup, slow (ns)  Hold, slow (ns)  Setup, fast (ns)  Hold, fast (ns)
 ==================  ================  ===============  ================  ===============
-Pins to east stage  +1.770            +0.616           +3.303            +0.257
-East to west stage  +6.061            +1.278           +7.906            +0.445
-West stage to pins  +3.229            +0.582           +4.007            +0.130
+Pins to east stage  +2.013            +0.989           +3.451            +0.359
+East to west stage  +6.171            +1.075           +7.952            +0.315
+West stage to pins  +3.043            +0.579           +3.838            +0.190
 ==================  ================  ===============  ================  ===============
 
 The pass-through flops, valid and data, have no reset. Every word passes at
@@ -513,8 +537,8 @@ words on the bus.
 =======
 
 The views below are handed to chip integration. ``make views`` builds them
-from the final database of the release; the abstract LEF and both Liberty
-views are committed in ``views/``.
+from the build's final database, and the abstract LEF and both Liberty views
+are committed in ``views/`` (see section 9).
 
 ========================  ===============  ==================================================
 View                      Corner or mode   Contents
@@ -545,17 +569,21 @@ listed below as the checks' logs give them.
 
 ::
 
-    physical: 2038.08 x 3262.14 um, 488 pins, straps VDD 27, VSS 27, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-    physical: logical netlist 83321 instances, power netlist 84250
-    gds: rld_top.gds, top cell rld_top, 2038.08 x 3262.14 um, 76 placed cells
-    timing, func: slow max WNS   0.4685 ns (project   0.4685), TNS     0.0000 ns (project     0.0000)
-    timing, func: slow min WNS   0.2781 ns (project   0.2781), TNS     0.0000 ns (project     0.0000)
-    timing, func: fast max WNS   3.1412 ns (project   3.1412), TNS     0.0000 ns (project     0.0000)
-    timing, func: fast min WNS   0.0846 ns (project   0.0846), TNS     0.0000 ns (project     0.0000)
-    timing, shift: slow max WNS   7.1433 ns (project   7.1433), TNS     0.0000 ns (project     0.0000)
-    timing, shift: slow min WNS   0.2781 ns (project   0.2781), TNS     0.0000 ns (project     0.0000)
-    timing, shift: fast max WNS   8.4223 ns (project   8.4223), TNS     0.0000 ns (project     0.0000)
-    timing, shift: fast min WNS   0.0846 ns (project   0.0846), TNS     0.0000 ns (project     0.0000)
+    views physical: 2038.08 x 3262.14 um, 488 pins, straps VDD 27, VSS 27, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+    views physical: logical netlist 76503 instances, power netlist 77552
+    views gds: build/rld/views/rld_top.gds, top cell rld_top, 2038.08 x 3262.14 um, 75 placed cells
+    views timing: build/rld/views/rld_top_func.sdc, 1467 commands
+    views timing: slow max WNS   0.4882 ns (project   0.4882), TNS     0.0000 ns (project     0.0000)
+    views timing: slow min WNS   0.2067 ns (project   0.2067), TNS     0.0000 ns (project     0.0000)
+    views timing: fast max WNS   3.2997 ns (project   3.2997), TNS     0.0000 ns (project     0.0000)
+    views timing: fast min WNS   0.0300 ns (project   0.0300), TNS     0.0000 ns (project     0.0000)
+    views timing: build/rld/views/rld_top_shift.sdc, 1465 commands
+    views timing: slow max WNS   7.2308 ns (project   7.2308), TNS     0.0000 ns (project     0.0000)
+    views timing: slow min WNS   0.2067 ns (project   0.2067), TNS     0.0000 ns (project     0.0000)
+    views timing: fast max WNS   8.4651 ns (project   8.4651), TNS     0.0000 ns (project     0.0000)
+    views timing: fast min WNS   0.0300 ns (project   0.0300), TNS     0.0000 ns (project     0.0000)
+    views timing: build/rld/views/rld_top_slow.lib, 662 arcs found for 486 ports
+    views timing: build/rld/views/rld_top_fast.lib, 662 arcs found for 486 ports
 
 Each check ended with its PASS line (``VIEWS PHYSICAL PASS``, ``VIEWS GDS PASS``, ``VIEWS TIMING PASS`` for both modes on the power netlist with its SPEF and on the logical netlist with the two Liberty views). The timing check's own figures equal the project's timing of the same netlist to 0.1 ps.
 
@@ -567,6 +595,7 @@ path of each kind by ``scripts/compare_models.tcl``, the script of ``make
 model-check``, with both sides under the model's conditions: no port budget,
 derate or uncertainty, ideal drivers and a 15 fF output load. The difference
 is the model minus the power netlist with its SPEF.
+[MODEL-CHECK: every figure of the table below and of the paragraph after it]
 
 ======  ========  ====================  ==================  ==========  =========  ===============
 Corner  Clock     Check                 Port                Model (ns)  Flat (ns)  Difference (ns)
@@ -589,7 +618,11 @@ Fast    ring_clk  clock to output, max  ``ring_out_valid``  0.395       0.404   
 Fast    ring_clk  clock to output, min  ``ring_out_valid``  0.395       0.401      -0.006
 ======  ========  ====================  ==================  ==========  =========  ===============
 
-The setup and hold arcs at the inputs agree to the picosecond. The clock-to-output arcs agree within 0.026 ns on the maximum; a model holds one arc for both, so its minimum reads the maximum and lies 0.126 ns (slow) and 0.046 ns (fast) above the flat minimum of ``soft_valid``, which is pessimistic for hold at the chip.
+The setup and hold arcs at the inputs agree to the picosecond. The
+clock-to-output arcs agree within 0.026 ns on the maximum. A model holds one
+arc for both, so its minimum reads the maximum and lies 0.126 ns (slow) and
+0.046 ns (fast) above the flat minimum of ``soft_valid``, which is
+pessimistic for hold at the chip.
 
 The models carry no derate or uncertainty, and VDD and VSS appear in the
 models as plain input pins of no capacitance, not as power pins. The output
@@ -603,34 +636,41 @@ leaves it out reads them low.
 --------------------
 
 The sign-off run checked the final database, GDS and netlists in both modes
-and ended **SIGNOFF PASS** in the ``func`` and ``shift`` modes, with 29 checks passed and lock, frozen, levels, faults, record not applicable. The checks that bear on the views are listed below
-with their results. A status is the check's own.
+and ended [SIGNOFF: **SIGNOFF PASS** in the ``func`` and ``shift`` modes,
+with 29 checks passed and lock, frozen, levels, faults, record not
+applicable]. The checks that bear on the views are listed below with their
+results. A status is the check's own.
 
-===============  ======  ============
-Check            Status  Items passed
-===============  ======  ============
-``rebuilt``      pass    3 of 3
-``macros``       pass    11 of 11
-``routing``      pass    6 of 6
-``antenna``      pass    1 of 1
-``drc``          pass    3 of 3
-``lvs``          pass    11 of 11
-``slack``        pass    36 of 36
-``electrical``   pass    19 of 19
-``clocks``       pass    16 of 16
-``parasitics``   pass    3 of 3
-``corners``      pass    12 of 12
-``sdc``          pass    21 of 21
-``constrained``  pass    19 of 19
-``exceptions``   pass    3 of 3
-``ir``           pass    2 of 2
-``power``        pass    4 of 4
-``equiv``        pass    6 of 6
-``rtl``          pass    6 of 6
-``gatesim``      pass    24 of 24
-===============  ======  ============
+===============  =========================
+Check            Result
+===============  =========================
+``rebuilt``      [SIGNOFF: pass, 3 of 3]
+``macros``       [SIGNOFF: pass, 11 of 11]
+``routing``      [SIGNOFF: pass, 6 of 6]
+``antenna``      [SIGNOFF: pass, 1 of 1]
+``drc``          [SIGNOFF: pass, 3 of 3]
+``lvs``          [SIGNOFF: pass, 11 of 11]
+``slack``        [SIGNOFF: pass, 36 of 36]
+``electrical``   [SIGNOFF: pass, 19 of 19]
+``clocks``       [SIGNOFF: pass, 16 of 16]
+``parasitics``   [SIGNOFF: pass, 3 of 3]
+``corners``      [SIGNOFF: pass, 12 of 12]
+``sdc``          [SIGNOFF: pass, 21 of 21]
+``constrained``  [SIGNOFF: pass, 19 of 19]
+``exceptions``   [SIGNOFF: pass, 3 of 3]
+``ir``           [SIGNOFF: pass, 2 of 2]
+``power``        [SIGNOFF: pass, 4 of 4]
+``equiv``        [SIGNOFF: pass, 6 of 6]
+``rtl``          [SIGNOFF: pass, 6 of 6]
+``gatesim``      [SIGNOFF: pass, 24 of 24]
+===============  =========================
 
-``rebuilt`` compared the committed abstract LEF and both Liberty views with the ones that the sign-off build made again from an empty build folder: all three equal. ``slack`` read setup +0.469 ns at the slow corner and hold +0.084 ns at the fast corner in both modes; the flow's final stage read +0.469 and +0.082 ns.
+``rebuilt`` compared the committed abstract LEF and both Liberty views with
+the ones that the sign-off build made again from an empty build folder
+([SIGNOFF: all three equal]). ``slack`` read setup [SIGNOFF: +0.469 ns] at
+the slow corner and hold [SIGNOFF: +0.084 ns] at the fast corner in both
+modes. The flow's final stage reads setup +0.488 ns at the slow corner and
+hold +0.087 ns at the fast corner.
 
 The SDC that these checks read is the project's own, which sources the
 sign-off command's procedures for the mean clock arrival. The stand-alone SDC,
@@ -668,20 +708,29 @@ them are estimates.
 9 Open Items
 ============
 
-The items below are open in release 1.2. None changes a port budget or a
+The items below are open for this build. None changes a port budget or a
 view of section 7.
 
-* Clock power. The clock network takes 28.68 mW of the 78.73 mW in the
-  sign-off power check, against the release's aim of at most 26.7 mW.
-* Clock spread. The ``core_clk`` registers spread over 0.517 ns at the
-  slow corner with the late derate (section 3.3), against at most 0.5 ns
-  aimed at; the latest are three west pass-through flops behind a
-  clock-pin buffer of the ECO. The port registers stand within 0.278 ns of
-  the mean (section 3.3), inside the 0.5 ns that the port budgets allow.
-* SRAM clock lead. The window pair leads the register mean by 0.771 ns at
-  the slow corner and 0.312 ns at the fast corner, under the 0.84 and
-  0.35 ns that the Reverse-Link Demodulator Specification (section 11.2)
-  derives for the SRAM input hold; hold at every SRAM input passes in the
-  sign-off run's timing (section 8).
-* Density. The kit's density rules were not run (section 8.2); a chip-level
-  fill and density check must cover the block.
+* Clock power. The clock network's power in the sign-off power check
+  (section 2.1) is over the aim of at most 26.7 mW.
+* Clock spread. The ``core_clk`` registers spread over 0.710 ns at the slow
+  corner with the late derate (section 3.3), against at most 0.5 ns aimed
+  at, so ``scripts/check_layout_targets.tcl`` fails on the spread. The
+  latest are lane pipeline flops of ``u_lane0`` and ``u_lane1`` at
+  2.794 ns, and the earliest long-code flops of ``u_code_gen`` at
+  2.085 ns. The port registers' distance from the mean, against the 0.5 ns
+  that the port budgets allow, is given in section 3.3.
+* SRAM input slew. After the ``pins`` stage two SRAM inputs,
+  ``u_harq4.u_sram/A_DIN[11]`` and ``u_harq5.u_sram/A_DIN[11]``, read
+  0.513 ns of slew at the slow corner, over the 0.50 ns that the flow aims
+  at and under the 0.5952 ns of the SRAM's Liberty view.
+* Clock pin slew. 1,345 register clock pins on 457 nets driven by clock
+  gates and gate copies read over 0.150 ns of slew at the slow corner after
+  the ECO, up to 0.199 ns (section 3.2). The gate has one size, so the ECO
+  leaves these nets as they are. The sign-off limit is 150 ps at the
+  typical corner (section 3.3).
+* Committed timing models. The Liberty views in ``views/`` differ from the
+  ones that ``make views`` builds for this build, while the abstract LEF is
+  equal. The build's Liberty views must be committed before hand-off.
+* Density. The kit's density rules were not run (section 8.2), so a
+  chip-level fill and density check must cover the block.
