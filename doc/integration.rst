@@ -195,12 +195,12 @@ listed below.
 ===  ================  =================  =========  ============================
 Net  Worst (mV)        Worst (%)          Limit (%)  Worst at x, y (um)
 ===  ================  =================  =========  ============================
-VDD  [SIGNOFF: 1.03]   [SIGNOFF: 0.086]   3          [SIGNOFF: 1199.76, 2539.65]
-VSS  [SIGNOFF: 1.06]   [SIGNOFF: 0.088]   3          [SIGNOFF: 1217.04, 1690.05]
+VDD  0.65              0.054              3          714.22, 1610.77
+VSS  0.63              0.052              3          1217.04, 1727.85
 ===  ================  =================  =========  ============================
 
-The worst point of VDD lies at [SIGNOFF: ``clktree_1_7``] and that of VSS
-at [SIGNOFF: ``clktree_2_40``], buffers of the ``core_clk`` network.
+The worst point of VDD lies at ``wire30854``, a repair buffer, and that of
+VSS at ``clksram_3_rep_3``, a repeater of the SRAM clock branches.
 
 The power of the same analysis is listed below by group. It covers the
 workload run at the typical corner, without glitch power.
@@ -208,17 +208,16 @@ workload run at the typical corner, without glitch power.
 =============  ================
 Group          Power (mW)
 =============  ================
-Sequential     [SIGNOFF: 41.68]
-Combinational  [SIGNOFF: 6.85]
-Clock          [SIGNOFF: 28.68]
-SRAM macros    [SIGNOFF: 1.53]
-Total          [SIGNOFF: 78.73]
+Sequential     19.39
+Combinational  7.15
+Clock          31.25
+SRAM macros    1.53
+Total          59.31
 =============  ================
 
-The workload run lasts [SIGNOFF: 1,875,688 ns], with
-[SIGNOFF: 100% annotated of 298,158 pins]. Of the total,
-[SIGNOFF: 58.11 mW] is internal, [SIGNOFF: 20.60 mW] switching and
-[SIGNOFF: 0.02 mW] leakage power. The SRAM figure rests on the kit's scalar
+The workload run lasts 1,875,688 ns, with 100% of 277,522 pins annotated.
+Of the total, 40.20 mW is internal, 19.09 mW switching and 0.02 mW leakage
+power. The SRAM figure rests on the kit's scalar
 power values (section 8.2), so it is an estimate.
 
 3 Clocks
@@ -313,17 +312,18 @@ register farthest from it.
 ============  =======  ================  ==============  =======================  ==========
 Clock         Corner   Mean (ns)         Port registers  Farthest from mean (ns)  Limit (ns)
 ============  =======  ================  ==============  =======================  ==========
-``core_clk``  Slow     [SIGNOFF: 2.273]  [SIGNOFF: 467]  [SIGNOFF: 0.278]         0.5
-``core_clk``  Typical  [SIGNOFF: 1.458]  [SIGNOFF: 467]  [SIGNOFF: 0.169]         0.5
-``core_clk``  Fast     [SIGNOFF: 1.002]  [SIGNOFF: 467]  [SIGNOFF: 0.106]         0.5
-``ring_clk``  Slow     [SIGNOFF: 0.563]  [SIGNOFF: 35]   [SIGNOFF: 0.011]         1.5
-``ring_clk``  Typical  [SIGNOFF: 0.356]  [SIGNOFF: 35]   [SIGNOFF: 0.010]         1.5
-``ring_clk``  Fast     [SIGNOFF: 0.235]  [SIGNOFF: 35]   [SIGNOFF: 0.009]         1.5
+``core_clk``  Slow     2.348             467             0.311                    0.5
+``core_clk``  Typical  1.518             467             0.201                    0.5
+``core_clk``  Fast     1.051             467             0.137                    0.5
+``ring_clk``  Slow     0.575             35              0.011                    1.5
+``ring_clk``  Typical  0.364             35              0.009                    1.5
+``ring_clk``  Fast     0.240             35              0.009                    1.5
 ============  =======  ================  ==============  =======================  ==========
 
 The farthest ``core_clk`` port register is
-[SIGNOFF: ``u_passthru.txbus_out_data`` bit 85, at every corner]. The worst
-clock slew is [SIGNOFF: 93.37 ps] at the typical corner (at most 150 ps).
+``u_regs.lc_init[71]``, early at every corner. The worst clock slew is
+121.33 ps at the typical corner (at most 150 ps), at
+``u_scheduler.position[239]``.
 The mean here carries no derate, so it lies below the late-derated mean of
 the table above.
 
@@ -355,8 +355,8 @@ may still sample it. One access takes about six ring cycles. Inside the
 block, every path between the two clocks is bounded to one core period
 (9.2477 ns) without clock latency and has no hold check. These paths need no
 constraint at chip level beyond treating ``clk`` and ``ring_clk`` as
-asynchronous. The sign-off crossings check [SIGNOFF: passed (111
-crossings, 8 of 8 items)]. It checks structure only, and the stability of
+asynchronous. The sign-off crossings check passed (111
+crossings, 8 of 8 items). It checks structure only, and the stability of
 the held words rests on the testbench.
 
 4 Resets
@@ -454,7 +454,7 @@ Chain  Clock pin  Flops  Buffers on the chain  scan_in x (um)  scan_out x (um)
 
 The chains hold 13,838 flops. The scan shift simulation of the project's own
 checks (``scripts/scan_shift_sim``) shifted through all eight chains on the
-final database and [SIGNOFF: passed]. A load of the longest chain takes
+final database and passed. A load of the longest chain takes
 1,951 shift cycles. No chain ends on the first stage of a synchronizer. The
 SRAMs are not in the chains, and their BIST pins are tied off.
 
@@ -595,33 +595,32 @@ path of each kind by ``scripts/compare_models.tcl``, the script of ``make
 model-check``, with both sides under the model's conditions: no port budget,
 derate or uncertainty, ideal drivers and a 15 fF output load. The difference
 is the model minus the power netlist with its SPEF.
-[MODEL-CHECK: every figure of the table below and of the paragraph after it]
 
 ======  ========  ====================  ==================  ==========  =========  ===============
 Corner  Clock     Check                 Port                Model (ns)  Flat (ns)  Difference (ns)
 ======  ========  ====================  ==================  ==========  =========  ===============
-Slow    core_clk  setup at input        ``ant_data[0]``     0.112       0.112      +0.000
-Slow    core_clk  hold at input         ``ant_data[0]``     0.044       0.044      -0.000
-Slow    core_clk  clock to output, max  ``soft_valid``      4.025       4.036      -0.011
-Slow    core_clk  clock to output, min  ``soft_valid``      4.025       3.899      +0.126
-Slow    ring_clk  setup at input        ``ring_in_valid``   0.798       0.798      -0.000
-Slow    ring_clk  hold at input         ``ring_in_valid``   -0.585      -0.585     +0.000
-Slow    ring_clk  clock to output, max  ``ring_out_valid``  0.923       0.949      -0.026
-Slow    ring_clk  clock to output, min  ``ring_out_valid``  0.923       0.939      -0.016
-Fast    core_clk  setup at input        ``ant_data[0]``     -0.048      -0.048     -0.000
-Fast    core_clk  hold at input         ``ant_data[0]``     0.096       0.096      +0.000
-Fast    core_clk  clock to output, max  ``soft_valid``      1.620       1.623      -0.004
-Fast    core_clk  clock to output, min  ``soft_valid``      1.620       1.574      +0.046
-Fast    ring_clk  setup at input        ``ring_in_valid``   0.304       0.304      +0.000
-Fast    ring_clk  hold at input         ``ring_in_valid``   -0.225      -0.225     +0.000
-Fast    ring_clk  clock to output, max  ``ring_out_valid``  0.395       0.404      -0.009
-Fast    ring_clk  clock to output, min  ``ring_out_valid``  0.395       0.401      -0.006
+Slow    core_clk  setup at input        ``ant_data[0]``     -1.320      -1.320     -0.000
+Slow    core_clk  hold at input         ``ant_data[0]``     1.429       1.429      -0.000
+Slow    core_clk  clock to output, max  ``soft_valid``      4.437       4.450      -0.012
+Slow    core_clk  clock to output, min  ``soft_valid``      4.437       4.294      +0.144
+Slow    ring_clk  setup at input        ``ring_in_valid``   0.734       0.734      +0.000
+Slow    ring_clk  hold at input         ``ring_in_valid``   -0.532      -0.532     -0.000
+Slow    ring_clk  clock to output, max  ``ring_out_valid``  0.936       0.968      -0.031
+Slow    ring_clk  clock to output, min  ``ring_out_valid``  0.936       0.956      -0.020
+Fast    core_clk  setup at input        ``ant_data[0]``     -0.680      -0.680     -0.000
+Fast    core_clk  hold at input         ``ant_data[0]``     0.717       0.717      -0.000
+Fast    core_clk  clock to output, max  ``soft_valid``      1.842       1.847      -0.004
+Fast    core_clk  clock to output, min  ``soft_valid``      1.842       1.793      +0.049
+Fast    ring_clk  setup at input        ``ring_in_valid``   0.279       0.279      +0.000
+Fast    ring_clk  hold at input         ``ring_in_valid``   -0.203      -0.203     +0.000
+Fast    ring_clk  clock to output, max  ``ring_out_valid``  0.402       0.412      -0.010
+Fast    ring_clk  clock to output, min  ``ring_out_valid``  0.402       0.409      -0.007
 ======  ========  ====================  ==================  ==========  =========  ===============
 
 The setup and hold arcs at the inputs agree to the picosecond. The
-clock-to-output arcs agree within 0.026 ns on the maximum. A model holds one
-arc for both, so its minimum reads the maximum and lies 0.126 ns (slow) and
-0.046 ns (fast) above the flat minimum of ``soft_valid``, which is
+clock-to-output arcs agree within 0.031 ns on the maximum. A model holds one
+arc for both, so its minimum reads the maximum and lies 0.144 ns (slow) and
+0.049 ns (fast) above the flat minimum of ``soft_valid``, which is
 pessimistic for hold at the chip.
 
 The models carry no derate or uncertainty, and VDD and VSS appear in the
@@ -644,33 +643,34 @@ results. A status is the check's own.
 ===============  =========================
 Check            Result
 ===============  =========================
-``rebuilt``      [SIGNOFF: pass, 3 of 3]
-``macros``       [SIGNOFF: pass, 11 of 11]
-``routing``      [SIGNOFF: pass, 6 of 6]
-``antenna``      [SIGNOFF: pass, 1 of 1]
-``drc``          [SIGNOFF: pass, 3 of 3]
-``lvs``          [SIGNOFF: pass, 11 of 11]
-``slack``        [SIGNOFF: pass, 36 of 36]
-``electrical``   [SIGNOFF: pass, 19 of 19]
-``clocks``       [SIGNOFF: pass, 16 of 16]
-``parasitics``   [SIGNOFF: pass, 3 of 3]
-``corners``      [SIGNOFF: pass, 12 of 12]
-``sdc``          [SIGNOFF: pass, 21 of 21]
-``constrained``  [SIGNOFF: pass, 19 of 19]
-``exceptions``   [SIGNOFF: pass, 3 of 3]
-``ir``           [SIGNOFF: pass, 2 of 2]
-``power``        [SIGNOFF: pass, 4 of 4]
-``equiv``        [SIGNOFF: pass, 6 of 6]
-``rtl``          [SIGNOFF: pass, 6 of 6]
-``gatesim``      [SIGNOFF: pass, 24 of 24]
+``rebuilt``      pass, 3 of 3           
+``macros``       pass, 11 of 11           
+``routing``      pass, 6 of 6           
+``antenna``      pass, 1 of 1           
+``drc``          pass, 3 of 3           
+``lvs``          pass, 11 of 11           
+``slack``        pass, 36 of 36           
+``electrical``   pass, 19 of 19           
+``clocks``       pass, 16 of 16           
+``parasitics``   pass, 3 of 3           
+``corners``      pass, 12 of 12           
+``sdc``          pass, 21 of 21           
+``constrained``  pass, 19 of 19           
+``exceptions``   pass, 3 of 3           
+``ir``           pass, 2 of 2           
+``power``        pass, 4 of 4           
+``equiv``        pass, 6 of 6           
+``rtl``          pass, 6 of 6           
+``gatesim``      pass, 24 of 24           
 ===============  =========================
 
 ``rebuilt`` compared the committed abstract LEF and both Liberty views with
 the ones that the sign-off build made again from an empty build folder
-([SIGNOFF: all three equal]). ``slack`` read setup [SIGNOFF: +0.469 ns] at
-the slow corner and hold [SIGNOFF: +0.084 ns] at the fast corner in both
-modes. The flow's final stage reads setup +0.488 ns at the slow corner and
-hold +0.087 ns at the fast corner.
+(all three equal). ``slack`` read setup +0.488 ns at
+the slow corner and hold +0.031 ns at the fast corner in both
+modes, on the input path from ``ant_data[5]`` to ``u_sample_in``. The flow's
+final stage reads setup +0.488 ns at the slow corner and hold +0.087 ns at
+the fast corner. The difference on this input path was not traced.
 
 The SDC that these checks read is the project's own, which sources the
 sign-off command's procedures for the mean clock arrival. The stand-alone SDC,
