@@ -635,9 +635,10 @@ leaves it out reads them low.
 --------------------
 
 The sign-off run checked the final database, GDS and netlists in both modes
-and ended [SIGNOFF: **SIGNOFF PASS** in the ``func`` and ``shift`` modes,
-with 29 checks passed and lock, frozen, levels, faults, record not
-applicable]. The checks that bear on the views are listed below with their
+and ended **SIGNOFF PASS** in the ``func`` and ``shift`` modes,
+with 29 checks passed and lock, frozen, levels, faults and record not
+applicable (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone at ``1ad3d4c``). The checks that bear on the views are listed below with their
 results. A status is the check's own.
 
 ===============  =========================

@@ -6,7 +6,7 @@ fast corner where a clock tree exists. Area is standard-cell area without
 fill. Each run has a record (`.rst`) and a layout picture in this folder.
 
 `signoff.csv` holds the main figures of the last complete sign-off run. It is
-written by `signoff run signoff/rld.toml --record` (run 018 at present) and
+written by `signoff run signoff/rld.toml --record` (run 020 at present) and
 is not edited by hand; later runs are compared with it.
 
 | Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cells | Cell area (mm2) | Utilization |
@@ -30,6 +30,7 @@ is not edited by hand; later runs are compared with it.
 | [017](017_release_builds.rst) | e7bd68c (two builds); 8caae49 (first pair, stopped in its views); d771f71 (net names fixed, not yet built) | two clean builds of e7bd68c to the final database and views, identical stage by stage; `make views` fails its timing check (nets named like cells, 1,001 SPEF warnings), sign-off run for figures stops in rtl, structure, equiv and crossings (Yosys refuses the netlist); `check_layout_targets` passes (core_clk mean 1.629 ns, spread 0.476 ns slow, 51.82%) | +0.272 (own extraction, final); +0.261 (`signoff` slack, incomplete clock-net parasitics); -0.232 (global route) | 0 | +0.080 fast (own, final); +0.084 (`signoff`) | 0 congested tiles | 0 router violations, 0 antenna nets | 84,534 final without fill | 1.562 | 51.82% |
 | [018](018_release_1_2.rst) | e3be5b0 (two builds); 398ae4d (views, sign-off); d771f71 (a build to the views, sign-off checks for figures) | release 1.2: two clean builds of e3be5b0 to the views, identical stage by stage; `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 398ae4d on build B: SIGNOFF PASS, `rebuilt` passes on the three views; `check_layout_targets` fails on the core_clk spread (0.517 ns slow); clock-network power 28.68 mW | +0.469 (`signoff`); +0.469 (own extraction, final); +0.310 (before the ECO); -0.059 (global route) | 0 | +0.084 fast (`signoff`); +0.082 (own, final) | 0 congested tiles | 0 router violations; `signoff` antenna and drc pass | 84,242 final without fill | 1.558 | 51.76% |
 | [019](019_clock_gates.rst) | 4b93f0a RTL, efce78b flow (build); 44cb7b1 (rebuild of release 1.2 for the activity table) | clock gates on 13 register groups (327 gates); one build to the final database and GDS; `signoff --only power,slack,clocks,electrical,parasitics`: power, slack, clocks, electrical pass, parasitics fails on one net (`net24418`); total power 59.53 mW (78.73), clock network 31.32 mW (28.68); `check_layout_targets` fails on the spread (0.816 ns); ECO round dropped (setup -0.180 ns after rerouting) | +0.425 (`signoff`); +0.425 (own extraction, final); +0.415 (before the ECO); -0.288 (global route) | 0 | +0.024 fast (`signoff` and own, final) | 0 congested tiles | 0 router violations, 0 antenna nets | 77,376 final without fill | 1.558 | 51.77% |
+| [020](020_functional_mends.rst) | 5ea78a1 (two builds, RTL ac26af0); dd1856c (views, sign-off in the checkout); 1ad3d4c (sign-off with `--record` in a clean clone) | short PN taps, pass-through valids without reset, ring answer data held, CONTEXTS 32; two builds from empty folders, identical stage by stage; `make signoff THREADS=8` at dd1856c: 30 checks pass, `record` fails against release 1.2's `signoff.csv`; `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the clean clone at 1ad3d4c: SIGNOFF PASS (29 checks); `check_layout_targets` fails on the spread (0.710 ns); total power 59.31 mW, clock network 31.25 mW | +0.488 (`signoff`); +0.488 (own extraction, final); +0.290 (before the ECO); -0.227 (global route) | 0 | +0.031 fast (`signoff`); +0.087 (own, final) | 0 congested tiles | 0 router violations, 0 antenna nets; `signoff` drc and lvs pass | 62,041 synthesized | 1.561 | 51.81% |
 
 ## Mutant survivors
 
