@@ -125,8 +125,9 @@ Open:
   [runs/README.md](runs/README.md). The bench crosses the inserted zero of
   the I sequence in one run and that of Q in none; `make pn-check` covers
   both at unit level.
-- `make -j3 ci` took 1,568 s on the last landing's CI, over the 20-minute
-  aim; placement of the gated netlist is most of it.
+- `.ci/run` (`make -j3 ci THREADS=8`) passed on a clean clone of `205ef66`
+  in 1,533 s beside a sign-off run, over the 20-minute aim; placement of the
+  gated netlist is most of it.
 
 ## Tools
 
