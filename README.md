@@ -140,7 +140,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command (`.ci/run` runs it with `THREADS=8`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`), the short PN, ring answer and contexts checks, and the three clock-gate checks below, side by side. A clean clone of `cd3d227` passed it in 1,694 s with nothing else running (placement 1,329 s) |
+| `make -j3 ci` | The test command (`.ci/run` runs it with `THREADS=8`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the finger-state file's equivalence proof (`make rf-equiv`) and unit bench (`make rf-test`), the short PN, ring answer and contexts checks, and the three clock-gate checks below, side by side. A clean clone of `205ef66` passed it in 1,533 s beside a sign-off run |
 | `make pn-check` | The model's and `rld_code_gen`'s short PN codes against chips typed in from the standard's recursions, around the inserted zero and from other states, and the period of 2^15 chips (`PN_MODEL`, `PN_RTL` name other copies) |
 | `make ring-test` | `rld_ring_node` alone against a core-side responder: READs followed one to ten idle cycles later by another frame, at every eighth of the core period, each answer's status, prev and both halves of its read data checked (`RING_RTL` names another copy) |
 | `make contexts-check` | `rld_top` elaborates at 32 contexts and stops at 40 and 48 (`CONTEXTS_RTL` names another copy) |
